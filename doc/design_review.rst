@@ -1,0 +1,235 @@
+Nukualofa-DPE design review
+===========================
+
+The plan was reviewed twice against its requirements by reviewers who had no part
+in it, each time by working concrete cases through it, and every fault shown with
+a failing case is listed below with its fix. The fixes are in the plan and the
+interface specification. No covering run has been made yet, so each is marked
+planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read returns four back-to-back beats. Each beat writes all four one-port
+       staging banks and writes win, so the first descriptor leaves in cycle 10
+       against a bound of 7.
+     - Serious
+     - A head-block beat is also written into the output FIFO when it has room.
+       The bound runs from the first beat of a completion.
+     - +test=workload (planned), bound checked on every read
+   * - R2
+     - A queue's read of the last 16 descriptors of page P is in flight after its
+       window slot for P was refilled with P+2. An invalidation of P marks the
+       read stale, but no window of the queue matches, so the queue is not
+       rewound and the 16 descriptors are never fetched again.
+     - Serious
+     - A queue is affected when one of its windows, in-flight reads or staged
+       blocks matches.
+     - Message model, +test=inval (planned)
+   * - R3
+     - A block is half delivered when an invalidation hits its queue. The consumed
+       index is written once a block, so the rewind repeats the delivered
+       descriptors, and a consumed-index write queued behind the walk can land
+       after the rewind.
+     - Serious
+     - Staging reads stop at a block boundary, a started block is delivered
+       whole, and the output path drains before the walk.
+     - Pipeline model, +test=inval (planned)
+   * - R4
+     - A page-aligned ring of 600 descriptors spans three pages, so page 2 is
+       followed by page 0 in the same parity slot. A base at page offset 0xF80
+       makes a 256-byte read straddle two pages.
+     - Serious
+     - A slot bit per queue flips at each page advance, each window holds its
+       page number, and reads are cut at the page end and the ring end.
+     - +test=rings (planned), sizes 600 and 1,000 and a base at 0xF80
+   * - R5
+     - A core reset with 32 reads in flight ends, walk included, about 270
+       cycles later, well inside the read latency. New reads reuse the tags and
+       take the old completions as their data, and old translation completions
+       fill windows.
+     - Serious
+     - The link's reset is asserted together with ``rst_n``. A beat or
+       translation completion whose tag is not outstanding is dropped and
+       counted.
+     - +test=resets (planned), with a beat for a tag that is not outstanding
+   * - R6
+     - A read ends with an error beat and no data. Its tag and block were freed
+       only by a good last beat, so every queue waited behind it in staging and
+       an invalidation waiting for it never completed. A failed buffer
+       translation stalled the in-order translation stage the same way.
+     - Serious
+     - The errored read retires its tag, its block is skipped and its queue
+       stops until it is programmed again. A failed buffer translation leaves as
+       a descriptor with a fault code.
+     - +test=errors (planned), alone and under an invalidation
+   * - R7
+     - A ready flop with synchronous reset is still high in the first cycle of
+       reset, so an Invalidate Request taken then is wiped and never completed.
+       A ring write just after ``rst_n`` ends is acknowledged and then cleared by
+       the walk. A 2 ns ``rst_n`` pulse is never seen by the ring side.
+     - Serious
+     - Each ready, the bridge's included, is ANDed with the inverse of the
+       synchronized reset and of the walk. Both resets last at least 16
+       ``ring_clk`` cycles (64 ``clk`` cycles).
+     - +test=resets, +test=reset_min (planned)
+   * - R8
+     - At full rate the sink drops ``desc_ready`` for one cycle. A registered
+       ready arrives a cycle late, so the output register loses or repeats a
+       descriptor, or halves the rate if it waits. ``req_ready`` has the same
+       fault.
+     - Serious
+     - Each outbound port has a two-entry output slice whose load enable is
+       driven by the incoming ready.
+     - +test=backpressure (planned), and the port paths in placed timing
+   * - R9
+     - The tag loop is about 510 cycles against 32 x 16 = 512. A 16-byte-aligned
+       base splits one read a page, which gives 0.945 descriptors a cycle, and a
+       1,000-entry ring splits one read a lap.
+     - Serious
+     - ``TRACKER_DEPTH`` is 36 to 48. 36 tags carry 542 descriptors.
+     - +test=workload (planned)
+   * - R10
+     - A cold queue gets one doorbell for 64 descriptors. Its window misses and
+       a translation is requested, but only a read issue set the queue pending
+       again, so it waits for a doorbell that may never come.
+     - Serious
+     - The window fill sets the queue pending when descriptors remain, with one
+       outstanding request per window.
+     - Pipeline model deadlock check, +test=cold (planned)
+   * - R11
+     - Picks in three consecutive cycles meet a fetch-index write in the same
+       context bank, and the plan gave no rule for it.
+     - Minor
+     - One arbiter per bank. Writes win and a losing pick is held.
+     - Pipeline model (planned)
+   * - R12
+     - A doorbell for queue 5 writes the shadow word that a pick of queue 4
+       reads in the same cycle, and the read data was undefined.
+     - Minor
+     - The written lane is merged into the read data, in our own model of the
+       register file too.
+     - +test=neighbours (planned)
+   * - R13
+     - A tag released at its last beat is reused within 4 cycles while its block
+       still waits in staging, so the consumed-index update reads the new read's
+       queue.
+     - Minor
+     - A 64-entry block table in staging holds each block's queue and index.
+     - +test=workload scoreboard (planned)
+   * - R14
+     - Six 12 um pin channels take about 6,000 um\ :sup:`2` against 4,000
+       planned for halos and channels together.
+     - Minor
+     - Halos are keep-outs, channels are placeable and count as free area, the
+       utilization check uses that definition, and the outline is derived again
+       from the first synthesis.
+     - Floorplan check in CI, utilization at RTL freeze (planned)
+   * - R15
+     - The kit's SRAM models OR a write into the old word, read X when idle and
+       give the register file single-port pins, so a rewind cannot lower the
+       fetch index and the reset simulation sees X.
+     - Minor
+     - Our own models with plain writes. Every SRAM read is registered or
+       reissued after a stall.
+     - Every bench run, four-state reset simulation (planned)
+   * - R16
+     - With ``req_ready`` low for lack of non-posted credit, the posted
+       Invalidation Completion waited in the same request register behind a
+       read.
+     - Minor
+     - A separate posted port (``invc_``).
+     - +test=backpressure (planned), ``req_ready`` held low while an
+       invalidation completes
+   * - R17
+     - A translation completion taken just before an Invalidate Request waits
+       for the window bank while the walk owns it, and is written after the walk
+       has passed its word, so the old window survives.
+     - Minor
+     - Translation completions already taken are written before the walk
+       starts.
+     - Message model, +test=inval (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 26 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - S1
+     - With the sink stalled all 64 staging blocks are taken, and picks in
+       cycles 4 to 6 wait for a block. An invalidation's first step waits for
+       them to drain, but only a staging read frees a block, and that step has
+       stopped staging reads, so the engine hangs.
+     - Serious
+     - Picks without a tag and block are cancelled in the first step, with
+       their context unchanged and their pending bits set again.
+     - +test=inval (planned), stalled sink with staging full
+     - Fixed
+   * - S2
+     - A queue stopped by an error is programmed with a new ring. Its old
+       window for ring page 0 still hits, so the engine reads the old ring's
+       memory. An old read is delivered as a new descriptor and writes an old
+       consumed index, and a late fill wakes the queue before its first doorbell.
+     - Serious
+     - Programming purges first. The pending bit is cleared, the queue's reads,
+       blocks and translation requests are marked stale, its windows cleared and
+       its shadow index reset, and then the new context is written and enabled.
+     - +test=program (planned)
+     - Fixed
+   * - S3
+     - The host may have 32 Invalidate Requests outstanding. With an 8-entry
+       queue the ninth fills it while the first waits for a stale read whose
+       completion sits behind that request in the link, so nothing moves again.
+     - Serious
+     - A 32-entry queue, one entry per ITag, and an advertised Invalidate Queue
+       Depth of 32 (encoded as 0).
+     - +test=invq (planned), 32 outstanding with a stale read's completion
+       behind them
+     - Fixed
+   * - S4
+     - Twelve reads issued 16 cycles apart with latencies falling from 500 to
+       368 cycles return 48 beats back to back. Writes hold the staging banks for
+       48 cycles, the output FIFO empties, and about 40 output cycles are lost.
+     - Serious
+     - ``cpl_ready`` is lowered one cycle in four while the output FIFO is short
+       and complete blocks wait, which gives that cycle to a staging read.
+     - +test=bunched (planned), latencies spread from 368 to 500 cycles
+     - Fixed
+   * - S5
+     - The first step delivers descriptors whose buffers translate to page P.
+       The invalidation then completes and the host reuses P while the packet
+       engine still writes a received packet into it.
+     - Serious
+     - A flush handshake (``desc_flush_valid``, ``desc_flush_ready``) with the
+       packet engine after the cache walk. The completion leaves only after it.
+     - +test=inval (planned), ``desc_flush_ready`` held low
+     - Fixed
+   * - S6
+     - A read on tag 5 returns in two split completions and its first beat
+       carries ``cpl_error``. Retiring the tag at once lets another queue's read
+       take tag 5, and the first read's late beats are written into that read's
+       block.
+     - Serious
+     - The tag is kept until ``cpl_last``, which the link raises on the
+       completion that ends the read, early ones included.
+     - +test=errors (planned), error on the first beat and the rest 50 cycles
+       later
+     - Fixed

@@ -1,0 +1,758 @@
+Nukualofa-DPE design plan
+=========================
+
+Nukualofa-DPE is the descriptor prefetch and doorbell engine of a 400G virtio NIC.
+It serves the packed virtqueues of 512 queues. A doorbell marks a queue pending, a
+round-robin scheduler picks it, and the engine reads up to 16 descriptors (256
+bytes) of its ring over the host link. The ring is read through a ring window,
+the physical page that ATS gave for that part of the ring. Completions return
+four descriptors a beat into a staging buffer. Each descriptor's buffer address is
+then translated in a 4-way cache, and the descriptor leaves for the packet engine
+as a 192-bit word. An ATS Invalidate Request can arrive at any time, and the
+engine then stops using the old translation, fetches again what it read through
+it, and answers with an Invalidation Completion.
+
+The block is one flat level (``dpe``) in ASAP7 at 1.0 GHz, with about 50,000
+cells and 15 SRAM macros. It is small enough to place and time flat, so we do not
+partition it. What is seen at the ports and registers is given in the interface
+specification. This document explains how the engine produces it.
+
+Normal operation
+----------------
+
+Take queue 7 with a ring of 1,024 descriptors whose windows are already valid.
+The driver writes a doorbell with offset 40 and wrap 1. We write ``{1, 40}`` into
+the queue's 16-bit lane of the shadow index table and set its pending bit. When
+the scheduler picks queue 7, fetch issue compares the shadow index with the
+queue's fetch index (say ``{1, 0}``), finds 40 descriptors available, and cuts
+the first read at 16. It allocates a read tag and a staging block for those 16
+descriptors, advances the fetch index to 16 and sets the pending bit again,
+because 24 descriptors remain. The read leaves with the physical address that the
+window gives.
+
+About 500 cycles later the read's four beats come back. Each beat is written to
+the four staging banks, and the beats of the oldest block also go straight into
+the output FIFO. Each descriptor then has its buffer address looked up in the
+translation cache and leaves with the translated page and a fault code. When the
+block's last descriptor has left, the queue's consumed index in its context is
+moved past the block, and the block is free again.
+
+When the fetch index crosses into the next ring page, fetch issue asks for the
+translation of the page after it, so each queue always has a window for its
+current page and one page of lead.
+
+Parameters and names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - ``TRACKER_DEPTH``
+     - Read tags, 36 to 48, default 40. Set at synthesis to come nearest 50,000
+       cells (see Throughput).
+   * - ``RING_NODE``
+     - Register ring node number, default 0
+   * - Read tags
+     - 0 to ``TRACKER_DEPTH`` - 1
+   * - Translation request tags
+     - 56 to 63, at most eight outstanding
+   * - Clocks
+     - ``clk`` (1.0 ns), ``ring_clk`` (4.0 ns), asynchronous to each other
+   * - Resets
+     - ``rst_n`` (core), ``ring_rst_n`` (ring), active low, synchronized inside
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
+
+Units
+-----
+
+Each unit is one module in its own file under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``dpe_db_intake``
+     - Doorbell port register, queue decode (a queue of 512 or more is dropped
+       and counted), masked shadow write, pending set
+   * - ``dpe_sched``
+     - 512-bit pending set and the one-cycle round-robin pick that clears its
+       winner. Holds while fetch issue or a bank cannot take a queue.
+   * - ``dpe_fetch``
+     - Reads context, shadow and both windows of the picked queue, cuts the read
+       at the page end, the ring end and the shadow index, allocates a tag and a
+       staging block, writes the fetch index and asks for the next page's
+       translation
+   * - ``dpe_qctx``
+     - The two context banks and their one access pipeline (fetch, consumed
+       index, programming, rewind)
+   * - ``dpe_window``
+     - The four window banks, fills from translation completions (which wake the
+       queue), clears from invalidations and programming
+   * - ``dpe_tracker``
+     - ``TRACKER_DEPTH`` read tags with staging block, beats seen and stale bit.
+       A tag is released at its ``cpl_last`` beat.
+   * - ``dpe_cpl_intake``
+     - 512-bit completion port register, tag lookup, staging write, head-block
+       bypass into the output FIFO, ``cpl_ready`` throttle
+   * - ``dpe_staging``
+     - The four staging banks, the 64-entry block table (queue, first index,
+       count, ring page, stale, error), the read side and the 8-descriptor
+       output FIFO
+   * - ``dpe_xlate``
+     - The 4-way translation cache with lookup, miss request, fill,
+       invalidation walk and fault code
+   * - ``dpe_desc_out``
+     - Two-entry 192-bit output slice, consumed index per block
+   * - ``dpe_inval``
+     - 32-entry invalidation queue, compares, walks, rewinds, the flush
+       handshake and the completion. Also runs queue programming.
+   * - ``dpe_req_arb``
+     - The non-posted request port (reads, translation requests for windows and
+       cache misses) and the posted completion port ``invc_``
+   * - ``dpe_ats_intake``
+     - Splits translation completions from Invalidate Requests and drops a
+       completion whose tag is not outstanding
+   * - ``dpe_regs``
+     - Register decode on the core side, counters, ``STATUS``, ``Q_BASE``
+       holding register
+   * - ``dpe_ring_node``, ``dpe_ring_bridge``
+     - Ring node in the ring domain, and the request and response handshake
+       into the core domain
+   * - Wrappers
+     - ``dpe_sram_256x128``, ``dpe_sram_256x64``, ``dpe_rf_128x64``,
+       ``dpe_clock_gate``, ``dpe_sync``, ``dpe_reset_sync``
+
+Every output comes from a flop and every input goes to a flop. The exception is
+the ready of an outbound interface (``req_ready``, ``invc_ready``,
+``desc_ready``), which drives the load enable of that port's two-entry output
+slice directly. A registered ready would be seen a cycle late, and the slice would
+then lose or repeat a word when the sink drops ready for one cycle.
+
+Pipeline and latency
+--------------------
+
+Fetch path
+~~~~~~~~~~
+
+The bound is 9 cycles from a doorbell to its read request, with a valid window
+and no contention. Cycle 1 is the cycle after the doorbell is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 1
+     - ``dpe_db_intake``
+     - Port register
+   * - 2
+     - ``dpe_db_intake``
+     - Queue decode, masked shadow write, pending bit set
+   * - 3
+     - ``dpe_sched``
+     - Round-robin pick over the 512 pending bits, winner cleared
+   * - 4
+     - ``dpe_fetch``
+     - Context, shadow and both window reads issued
+   * - 5
+     - ``dpe_fetch``
+     - Available count, cut at page end, ring end and shadow index, address
+       from the window, window check
+   * - 6
+     - ``dpe_fetch``
+     - Tag and staging block allocated, fetch index written, pending bit set
+       again if descriptors remain
+   * - 7
+     - ``dpe_req_arb``
+     - Request slice, ``req_valid`` high
+
+The path takes 7 cycles, so the bound has 2 cycles of margin. A stage that
+placed timing forces us to split can take one of them. The queue's pending bit is
+set again in cycle 6, after its context write has started, so a queue is never
+picked twice with its write in flight. A window that misses in cycle 5 asks for
+its translation and drops the pick. The window fill sets the queue pending again,
+so a queue is never left waiting without a wake-up.
+
+Descriptor path
+~~~~~~~~~~~~~~~
+
+The bound is 7 cycles from the first beat of a completion to its first
+descriptor, with a cache hit and no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 1
+     - ``dpe_cpl_intake``
+     - Port register
+   * - 2
+     - ``dpe_cpl_intake``, ``dpe_staging``
+     - Tag lookup, staging write to all four banks, a head-block beat also
+       written to the output FIFO when it has room
+   * - 3
+     - ``dpe_staging``
+     - FIFO head to the descriptor register
+   * - 4
+     - ``dpe_xlate``
+     - Cache set address from IOVA bits 19:12
+   * - 5
+     - ``dpe_xlate``
+     - Cache read, all four ways
+   * - 6
+     - ``dpe_xlate``
+     - Tag compare, way select, permission check and fault code
+   * - 7
+     - ``dpe_desc_out``
+     - Output slice, ``desc_valid`` high
+
+This path has no spare cycle. Cycles 3 and 4 also carry the descriptor from the
+staging side in the east arm to the cache in the southwest quarter. Later beats of
+the same read follow at one descriptor a cycle. The head-block bypass is what
+makes the bound. Without it, four back-to-back beats keep the one-port staging
+banks busy writing, and the first descriptor would leave in cycle 10.
+
+The workload run prints both figures (``FIGURE db_to_req_cycles`` and ``FIGURE
+cpl_to_desc_cycles``) and fails when a read exceeds its bound.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organization
+     - Accesses at full rate
+   * - Doorbell shadow
+     - ``fakeregfile_128x64``
+     - 1
+     - Four queues a word, 16-bit lanes written by mask
+     - One write a doorbell, one read a pick
+   * - Queue context
+     - ``fakeram_256x128``
+     - 2
+     - Bank by queue bit 0, one word a queue (base, size, fetch and consumed
+       index, window slot bit, enable, error)
+     - A read and a write per read issued and per block consumed
+   * - Ring windows
+     - ``fakeram_256x64``
+     - 4
+     - Bank by queue bit 0 and the queue's slot bit, which flips at each page
+       advance. Each entry holds its ring-relative page number and the
+       translated page.
+     - Two reads a pick, one write a fill
+   * - Staging
+     - ``fakeram_256x128``
+     - 4
+     - Bank by descriptor index mod 4, 1,024 descriptors in 64 blocks of 16
+     - One write a beat (all four banks), one read per four descriptors
+   * - Translation cache
+     - ``fakeram_256x128``
+     - 4
+     - One bank a way, set by IOVA bits 19:12, 1,024 entries
+     - One read a descriptor, one write a fill
+
+The fakeram macros have one port and no write mask, so every context update is a
+read-modify-write. Each bank has one arbiter. Writes win, and a pick that loses is
+held. A second access to a word between its read and its write waits, as there is
+no bypass. A shadow read in the cycle that writes its word merges the written
+lane. The kit's behavioural models OR their writes into the old word, drive X
+when idle and give the register file single-port pins. We therefore use our own
+models of all three macros with plain writes, and every SRAM read is registered
+or reissued after a stall.
+
+The rest of the state is in flops: the 512-bit pending set, the tracker, the
+64-entry block table, the 32-entry invalidation queue (ITag, page and S bit, about
+1,900 bits), the 8-entry translation request table, the output FIFO and the
+output slices.
+
+Throughput
+----------
+
+The engine delivers one descriptor a cycle with cache hits and up to 500 cycles
+of host read latency. A tag comes back for reuse after about 510 cycles:
+
+* 500 cycles from the request to the first beat
+* 3 cycles for the other beats
+* 2 cycles to register and write the last beat
+* 4 cycles to release and allocate the tag again
+* 1 cycle in the request slice.
+
+So one descriptor a cycle needs about 510 descriptors in flight. The tag is
+released at the read's last beat, and staging space is reserved when the read is
+issued, so a completion is never refused for lack of space.
+
+Reads never cross a page or the ring end. A ring base need only be 16-byte
+aligned, so the 256 descriptors of a page start at an arbitrary offset and take
+17 reads, 15.06 descriptors a read on average. A ring whose size is no multiple of
+16 adds one split a lap. With page splits, 32 tags carry 32 x 15.06 = 482
+descriptors, 0.945 a cycle, which misses. 36 tags carry 542, about 6% over the
+510 needed. ``TRACKER_DEPTH`` is therefore set between 36 and 48 at synthesis, to
+the value that comes nearest 50,000 cells. At 16 tags the engine would give half
+a descriptor a cycle.
+
+Staging sees one write cycle per beat and one read cycle per four descriptors, so
+at full rate its banks are busy half of the cycles. Writes win, and the 8-entry
+output FIFO rides out four beats in a row. Reads that return close together can
+bunch for much longer, though. For example, twelve reads issued 16 cycles apart
+whose latencies fall from 500 to 368 cycles return 48 beats back to back. The
+banks then write for 48 cycles, the FIFO empties after 8, and the output would
+idle for about 40 cycles that it can never make up. To avoid this,
+``dpe_cpl_intake`` lowers ``cpl_ready`` for one cycle in four while the FIFO holds
+fewer than 4 descriptors and complete blocks wait in staging. That cycle goes to a
+staging read, which brings exactly the 4 descriptors the output needs in four
+cycles. The link still gets three beats in four, three times the average rate.
+
+The translation cache is read every cycle at full rate, so a fill or an
+invalidation walk costs one output cycle per access.
+
+A single queue is slower. It crosses a ring page every 256 descriptors, and with
+two windows the next page's translation is asked for one page ahead. A single
+queue therefore delivers at most about 256 descriptors per translation latency,
+which is about half a descriptor a cycle at 500 cycles, and the full rate only
+when translations return within 256 cycles. The stated throughput is for traffic
+spread over eight queues or more.
+
+The workload run drives at least eight queues with deep rings, some with 16-byte
+aligned bases and sizes that are no multiple of 16, a warm cache, an always-ready
+sink and 500 cycles from each request to its first beat. It prints ``FIGURE
+descriptors_per_cycle``, the descriptors delivered over a window of at least
+16,384 cycles in steady state divided by the window's cycles. The bunched run
+repeats it with latencies spread between 368 and 500 cycles.
+
+Invalidation
+------------
+
+``ats_ready`` never waits for a read to retire, because the link cannot pass a
+completion ahead of a posted Invalidate Request and a blocked invalidation would
+deadlock the engine. For the same reason the invalidation queue has 32 entries,
+one for each ITag, and the engine advertises an Invalidate Queue Depth of 32
+(encoded as 0). An entry is freed when its completion is taken on ``invc``, so a
+host that keeps to the ITag space never sees ``ats_ready`` fall. With only eight
+entries, a ninth request would stop the link while the first waited for a read
+whose completion was queued behind it.
+
+Invalidations are processed one at a time, in arrival order.
+
+1. The picker is held. Picks that have not yet been given a tag and a block are
+   cancelled, with their context unchanged and their pending bits set again. Picks
+   that have both finish cycle 6, so their reads are in the tracker. Translation
+   completions already taken are written. Staging reads stop at a block boundary,
+   and a block whose first descriptor has left staging is delivered whole. The
+   output path drains, so every consumed index is written.
+2. The range is compared with every tracker entry, staging block and outstanding
+   translation request. A matching translation request is marked stale, and its
+   completion is dropped and the translation asked for again.
+3. Both context banks and all windows are walked, two queues a cycle (256
+   cycles). A queue is affected if one of its windows, in-flight reads or staged
+   blocks matches. Its matching windows are cleared, its in-flight reads and
+   staged blocks are marked stale, its fetch index is rewound to its consumed
+   index, and it is set pending. The shadow index is left alone.
+4. The cache sets that the range covers are walked and the matching ways
+   cleared, with lookups paused. The output path is empty now, so
+   ``desc_flush_valid`` is raised and held until ``desc_flush_ready``. The picker
+   and staging reads are released.
+5. The Invalidation Completion is offered on ``invc`` once every stale read has
+   retired at its ``cpl_last`` beat and the flush has ended.
+
+Cancelling untagged picks in step 1 matters when the sink has stalled and all 64
+blocks are taken. A pick waiting for a block could otherwise wait for a staging
+read, which step 1 itself stops. The flush handshake in step 4 is needed because
+the packet engine's buffer accesses use the translations of descriptors it
+already holds. Until it reports them finished, the host must not reuse the page.
+
+Steps 1 to 4 stop fetch and output for about 300 cycles on a one-page range,
+mostly the context walk. A range that covers many cache sets adds one cycle per
+set. Stale reads keep their tags until ``cpl_last``, and their beats are written
+and then discarded with the block.
+
+Two Murphi models check these rules at the smallest size at which requests
+collide. The message model covers reads, completions, translation requests and
+completions, invalidations and errors. The fetch and context pipeline model covers
+the stages above with only the stalls and bypasses stated here.
+
+Errors
+------
+
+A beat with ``cpl_error`` marks its whole read errored. The tag is kept until the
+read's ``cpl_last`` beat, because later beats of a split completion may still
+arrive, and a reused tag would take them as another read's data. The errored block
+is skipped without a consumed-index update, and its queue stops with
+``Q_STATUS[49]`` set. Blocks of that queue behind the errored one are discarded
+too, so the queue's descriptors leave without a gap. The queue stays stopped until
+``Q_CTRL`` is written again. Under an invalidation an errored read retires at its
+``cpl_last`` beat like any other, and its queue is not rewound into use.
+
+A ring window whose translation comes back without read permission also stops its
+queue with the error status, since the ring cannot be read.
+
+A buffer whose translation fails leaves as a descriptor with a fault code, so one
+bad buffer stalls no queue. A beat or translation completion whose tag is not
+outstanding is dropped and counted in ``CPL_DROPS`` or ``ATS_DROPS``, and a
+doorbell for a queue of 512 or more in ``DB_DROPS``.
+
+Queue programming
+-----------------
+
+A write of ``Q_CTRL`` programs a queue by purging its old state first. Otherwise
+an old window would still hit (its page number is relative to the ring), an old
+read could be delivered as a descriptor of the new ring, and a late fill could
+wake the queue before its first doorbell. ``dpe_inval`` runs the sequence between
+invalidations:
+
+1. Picks are held and untagged picks cancelled, as in step 1 above, and the
+   output path drains, so no consumed-index update of the old ring is left.
+2. The queue's pending bit is cleared, and its in-flight reads, staged blocks and
+   window translation requests are marked stale. A translation completion made
+   stale here is dropped and not asked for again.
+3. Its windows are cleared and its shadow index is set to ``{1, 0}``. ``db_ready``
+   is low for at most two cycles while the shadow lane is written.
+4. The new base, size and enable are written with fetch and consumed indices
+   ``{1, 0}`` and the error status cleared. The ring response is sent after this.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - Everything except the ring node, set by the Gen5 x16 link at 512 bits
+       a cycle
+   * - ``ring_clk``
+     - 4.0 ns (``func``), 10 ns (``shift``)
+     - Ring node and the ring half of the bridge
+
+Setup is timed at SS, 0.63 V and 100 C, and hold at SS and FF, with 30 ps of
+setup and 8 ps of hold uncertainty and 5% OCV. The clocks are asynchronous.
+Register requests cross into the core by a four-phase handshake whose data is
+held stable, and responses come back the same way. The data lines are stable
+while their request is synchronized, so the constraints bound them with a
+maximum delay of one core period rather than timing them as a synchronous path.
+Each synchronizer is two flops in ``dpe_sync``.
+
+The SRAM clock pins hang on the register tree. Every SRAM input needs about 50 ps
+of hold, which the hold buffers in the pin channels supply.
+
+Resets
+~~~~~~
+
+Both resets are asynchronous inputs, synchronized by three flops in their own
+domain. Flops use synchronous reset or none, because the ASAP7 scan flops have no
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Meanwhile
+   * - ``rst_n``
+     - Every queue context, window, cache entry, pending bit, read tag, staging
+       block, queued invalidation and drop counter. After release the
+       initialization walk clears the context, window and cache valid bits (258
+       ``clk`` cycles).
+     - ``db_ready``, ``cpl_ready`` and ``ats_ready`` are low and no output is
+       valid until the walk ends. The ring keeps running, and a request to this
+       node gets an error response.
+   * - ``ring_rst_n``
+     - The ring node and the ring half of the bridge
+     - Core traffic goes on. A register request in flight is lost, and its
+       write may or may not have been carried out.
+
+Each ready is its flop ANDed with the inverse of the synchronized reset and of
+the walk, so no port, the bridge included, takes a transfer while the logic behind
+it is in reset or initializing.
+
+Both resets must be asserted for at least 16 ``ring_clk`` cycles (64 ``clk``
+cycles) with both clocks running. The length must cover both synchronizers and
+one round trip of the register handshake, so that a handshake open when either
+reset arrives ends inside the reset and both halves of the bridge are idle at
+release. The slow side sets it:
+
+* 3 ``ring_clk`` cycles for the ring synchronizer (12 ns), and 3 ``clk`` cycles
+  for the core one, which overlap
+* 6 ``ring_clk`` and 6 ``clk`` cycles for the four crossings of one four-phase
+  round trip (30 ns)
+* one cycle of each clock for the pin's phase (5 ns).
+
+That is 47 ns, about 12 ``ring_clk`` cycles. We round up to 16, which leaves
+4 ``ring_clk`` cycles of margin. A shorter ``rst_n`` pulse could end before the
+ring side has seen the core go busy.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The design has full scan with 16 chains, 15 on ``clk`` and chain 15 on
+``ring_clk``. Flops are swapped for scan flops after the floorplan and stitched by
+location after a first global placement. In ``shift`` mode ``test_mode`` and
+``scan_en`` are 1, both clocks run at 10 ns (100 MHz) and the reset synchronizers
+are bypassed.
+
+Clock gates are ICG cells with a test enable, behind ``dpe_clock_gate``, on the
+wide registers: the completion port, the staging FIFO, the tracker entries, the
+output slice and the pending words. The test enable is ``scan_en | test_mode``,
+so every gate is open in shift.
+
+Floorplan
+---------
+
+The outline is L-shaped, with a bounding box of about 1.5:1 and the northeast
+quarter notched for the PCIe transaction-layer block. Cells fill 54% of the free
+area. The free area is the core area less the macros, their 2 um halos and the
+notch. Pin channels between macros are 12 um or wider and count as free, because
+they are placeable and carry the SRAM inputs' hold buffers. The utilization check
+uses the same definition. The outline is fixed at RTL freeze and never grows.
+
+Sizes
+~~~~~
+
+The figures below are the first estimate. The first synthesis replaces them.
+
+* Cells: 50,000 at about 0.15 um\ :sup:`2` each after the clock tree and repair,
+  7,500 um\ :sup:`2`.
+* Free area at 54%: 7,500 / 0.54 = 13,900 um\ :sup:`2`.
+* Macros: ten 256x128 (16.72 x 84 um), four 256x64 (16.72 x 42 um) and one
+  register file (8.36 x 33.6 um), 17,135 um\ :sup:`2`.
+* Halos: a 2 um ring around each macro, at most 5,400 um\ :sup:`2`.
+* L area: 13,900 + 17,135 + 5,400 = 36,400 um\ :sup:`2`, so the bounding box is
+  4/3 of that, 48,500 um\ :sup:`2`.
+* At 1.5:1 the box is 270 x 180 um, the notch 135 x 90 um and the L
+  36,450 um\ :sup:`2`, which gives 53.8%.
+
+The arms are 90 um wide. A 256x128 macro is 84 um tall, so it sits flush with an
+edge.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - First estimate
+     - Measured
+   * - Cell area after repair
+     - 7,500 um\ :sup:`2`
+     - not yet measured
+   * - Die (width x height)
+     - 270 x 180 um
+     - not yet measured
+   * - Notch (northeast)
+     - 135 x 90 um
+     - not yet measured
+   * - Bounding box area
+     - 48,600 um\ :sup:`2`
+     - not yet measured
+   * - L area
+     - 36,450 um\ :sup:`2`
+     - not yet measured
+   * - Utilization of the free area
+     - 53.8%
+     - not yet measured
+   * - ``TRACKER_DEPTH``
+     - 40
+     - not yet set
+   * - RTL freeze commit
+     - none
+     - not yet frozen
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Northwest quarter
+     - Doorbell intake, shadow, pending set, scheduler, fetch issue, the context
+       (2) and window (4) macros
+   * - Inner corner of the notch
+     - Completion port register and tracker
+   * - East arm
+     - Staging (4) flush with the south edge in two pairs, block table and output
+       FIFO toward the corner, ring node at the east end
+   * - Southwest quarter
+     - Translation cache (4) flush with the south edge, leaving its western end
+       free, and the output stage in the southwest corner
+
+Data flows from the doorbells in the north through fetch issue to the link at the
+notch, and back from the notch's inner corner through staging in the east arm and
+the cache in the southwest to the descriptor pins. The 512-bit completion bus is
+the widest path. Its register sits at the inner corner next to its pins, and the
+staging write in cycle 2 carries it at most about 100 um into the arm.
+
+Macros are placed R0 or MY, in pairs whose pins face a shared channel. The
+southwest corner and the west half of the south edge are kept free of pins, so the
+ECO can move the descriptor pins there with few cells moved.
+
+Pins
+~~~~
+
+We place pins four tracks apart on M4 (vertical edges) and M5 (horizontal
+edges), which is 0.19 um, and add M6 or M7 where an edge is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length
+     - Ports
+     - Pins
+     - Edge used
+   * - North (northwest quarter)
+     - 135 um
+     - ``db_*``
+     - 34
+     - 7 um
+   * - Notch, both faces within 50 um of the inner corner
+     - 100 um
+     - ``cpl_*``
+     - 524
+     - 100 um
+   * - Notch, west face above the completion pins
+     - 40 um
+     - ``req_*``, ``ats_*``, ``invc_*``, ``clk``, ``rst_n``
+     - 162
+     - 31 um
+   * - West, lower half
+     - 90 um
+     - ``desc_*`` (base)
+     - 196
+     - 38 um
+   * - South, east half, between and beyond the staging macros
+     - about 45 um
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``test_mode``, ``scan_*``
+     - 230
+     - 25 um on M5 and M7
+   * - South, west half next to the corner
+     - 135 um
+     - ``desc_*`` (ECO)
+     - 196
+     - 22 um on M5 and M7
+
+``clk`` and ``rst_n`` enter with the link, which drives both. The supplies are the
+M8 and M9 straps.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power. The macros block M1 to M4, so
+signals cross them on M5 to M7. The grid has M1 and M2 rails under the cells,
+M5 and M6 straps joined to the macros' M4 power pins, and M8 and M9 straps as the
+block's supply pins.
+
+Static IR drop must stay at or below 3% per rail, 21 mV at 0.7 V. We analyse it
+with 6 mW per 256x128 macro, 3 mW per 256x64 and 2 mW for the register file,
+74 mW of macro power (about 106 mA) in all, and the cells' power from the
+workload's activity. Ten of the 15 macros draw 6 mW each, so their M5 and M6
+straps are the densest. SLVT cells are at most 28% of all cells.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, relative to the clock edge. It holds
+for an interface's ready as well. In ``shift`` every port gets 40% of the 10 ns
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Base
+     - ECO
+   * - Doorbell
+     - ``db_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - Completion
+     - ``cpl_*``
+     - ``clk``
+     - 400 ps
+     - 500 ps on the inputs, 400 ps on ``cpl_ready``
+   * - Read and translation request
+     - ``req_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - Invalidation completion
+     - ``invc_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - Translation completion and invalidation
+     - ``ats_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - Descriptor and flush
+     - ``desc_*``
+     - ``clk``
+     - 400 ps, west edge
+     - 500 ps, south edge
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 1.6 ns
+     - 1.6 ns
+   * - Test
+     - ``test_mode``, ``scan_*``
+     - both
+     - 40% of the period
+     - 40% of the period
+
+At 400 ps a port path has 1,000 - 400 - 30 = 570 ps inside the block, and at the
+ECO's 500 ps it has 470 ps. The tightest is ``desc_ready`` at 500 ps, which must
+reach the load enables of the output slice through about 100 ps of buffer tree.
+This is why the slice sits in the southwest corner, close to both the west and
+the south edge.
+
+ECO
+---
+
+The ECO moves the descriptor interface (``desc_*``, with the flush pair) to the
+western half of the south edge, next to the southwest corner. It raises the
+completion input delay to 500 ps, for a parity check that the link layer adds,
+and the descriptor delay to 500 ps, for the longer route to the packet engine.
+
+The ECO changes no RTL. It is a script on the frozen database, and its result must
+be proved equivalent to the frozen RTL. The clock tree, the macros and every other
+pin stay where they are, and at most 2,000 instances may be added or moved. Both
+latency bounds hold, because an equivalent netlist has the same cycle counts, so
+the ECO's work is timing only. The output stage already sits at the corner, so
+moving the 196 descriptor pins lengthens their nets by about the width of the
+corner region. We expect a few hundred cells to be added or moved there, and few
+on the completion inputs, whose register sits next to its pins.
+
+Integration requirements
+------------------------
+
+* The host link's reset must be asserted together with ``rst_n``, so that
+  completions of reads issued before the reset never arrive after it.
+* The link raises ``cpl_last`` on the last beat of every read, including an
+  error completion that ends the read early.
+* The packet engine drives ``desc_flush_ready`` once it has finished every buffer
+  access that uses a descriptor delivered before the flush request. A packet
+  engine that keeps no translated address can tie it high.
+* The function's ATS capability advertises an Invalidate Queue Depth of 32
+  (encoded as 0).
+* Both resets are held for at least 16 ``ring_clk`` cycles with both clocks
+  running.
