@@ -1,0 +1,18 @@
+// Behavioural model of the ICGx1_ASAP7_75t_R clock gate for the project's own simulations
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  // latch transparent while CLK is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
