@@ -2,10 +2,11 @@ Nukualofa-DPE design review
 ===========================
 
 The plan was reviewed twice against its requirements by reviewers who had no part
-in it, each time by working concrete cases through it, and every fault shown with
-a failing case is listed below with its fix. The fixes are in the plan and the
-interface specification. No covering run has been made yet, so each is marked
-planned.
+in it, each time by working concrete cases through it, and the protocol models
+then found further faults. Every fault shown with a failing case is listed below
+with its fix. The fixes are in the plan and the interface specification. The
+protocol models pass with every fix in place. No bench run has been made yet, so
+each bench test is marked planned.
 
 First review
 ------------
@@ -26,7 +27,8 @@ First review
      - Serious
      - A head-block beat is also written into the output FIFO when it has room.
        The bound runs from the first beat of a completion.
-     - +test=workload (planned), bound checked on every read
+     - +test=workload (planned), bound checked on every read whose block is at
+       the head of staging with no backlog
    * - R2
      - A queue's read of the last 16 descriptors of page P is in flight after its
        window slot for P was refilled with P+2. An invalidation of P marks the
@@ -112,7 +114,7 @@ First review
        context bank, and the plan gave no rule for it.
      - Minor
      - One arbiter per bank. Writes win and a losing pick is held.
-     - Pipeline model (planned)
+     - Pipeline model
    * - R12
      - A doorbell for queue 5 writes the shadow word that a pick of queue 4
        reads in the same cycle, and the read data was undefined.
@@ -233,3 +235,62 @@ Second review
      - +test=errors (planned), error on the first beat and the rest 50 cycles
        later
      - Fixed
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Reads for descriptors 0 and 1 of a queue are in flight. The first ends
+       with an error beat and the second is good. Staging skips the errored
+       block and stops the queue, then delivers descriptor 1, which leaves a gap.
+     - Serious
+     - Once a read takes an error beat its queue stops, and every later read
+       and staged block of the queue is discarded. Blocks ahead of it in ring
+       order are still delivered.
+     - Message model, +test=errors (planned), errored read returned after a
+       later good one
+   * - M2
+     - A read's good beat 0 is delivered, then an error beat arrives, then an
+       Invalidate Request for the page. The walk marks the errored block stale,
+       staging frees it without stopping the queue, and the rewind fetches
+       descriptor 0 again.
+     - Serious
+     - The queue stops at the error beat and stays stopped whatever is marked
+       stale. The walk neither rewinds nor wakes it, and a block cut short by an
+       error does not count as started.
+     - Message model, +test=errors (planned), error beat between good beats
+       under an invalidation
+   * - P1
+     - Two doorbells for one queue arrive in consecutive cycles. The second sets
+       the pending bit that the first pick cleared, and the queue is picked again
+       while its first pick still has its context write to come.
+     - Serious
+     - The pick skips every queue with a pick in cycles 4 to 6 or a fetch-index
+       write waiting for its bank, and leaves its pending bit set.
+     - Pipeline model, +test=neighbours (planned), two doorbells for one queue
+       in consecutive cycles
+   * - P2
+     - Staging is full and the sink stalled. A pick in cycle 6 waits for a block
+       while it holds its queue's context word, and the consumed-index update
+       that would free a block needs the same word. No invalidation is needed.
+     - Serious
+     - A pick is made only while a tag and a block are free for it and for
+       every pick already in cycles 4 to 6.
+     - Pipeline model, +test=backpressure (planned), sink stalled until staging
+       is full
+   * - P3
+     - As P2, with an Invalidate Request and no cancelling of picks. Staging
+       reads stop at the block boundary and the invalidation stays in its first
+       step.
+     - Serious
+     - The cancel of S1, which stays as a second guard behind the P2 rule.
+     - Pipeline model, +test=inval (planned), as S1

@@ -42,13 +42,19 @@ read tag, staging block and queued invalidation. After the reset is released the
 engine clears its memories (the initialization walk, 258 ``clk`` cycles). Every
 ready of a core port (``db_ready``, ``cpl_ready``, ``ats_ready``) is low during the
 reset and the walk, and no output is valid. The register ring keeps running. A
-ring request to this node during a core reset or the walk gets an error response.
+ring request to this node during a core reset or the walk gets an error response,
+and so does one that arrives within about 3 ``ring_clk`` cycles after the walk
+ends. A request already in flight when the core reset arrives gets an error
+response within about 10 ``ring_clk`` cycles, unless the core had already answered
+it, in which case that real response is sent.
 The host link's own reset must be asserted together with ``rst_n``, so that
 completions of reads issued before the reset never arrive afterwards.
 
 A ring reset alone clears the ring node and the ring half of the register bridge.
-Traffic on the core ports goes on. A register request that was in flight is lost,
-and its write may or may not have been carried out.
+Traffic on the core ports goes on. A register request that was in flight gets no
+response, but the core may still carry it out. After the ring reset the node
+answers every request for it with an error response until the core has finished
+any such lost request, and for a few ``ring_clk`` cycles (about 3) after that.
 
 Doorbell
 --------
@@ -163,6 +169,12 @@ an error completion that ends the read early. A beat with ``cpl_error`` marks th
 whole read errored. The read's tag is released only by ``cpl_last``, so a later beat
 of the same read can never be taken for a new read.
 
+After an error beat the queue delivers no descriptor from that read or from any
+later read, and it stops (``Q_STATUS[49]``). Blocks ahead of the errored read in
+ring order are still delivered. When the error cuts a block short, the
+descriptors that left before the error beat stay delivered, and the queue's
+consumed index is not moved past any part of the block.
+
 A beat whose tag has no read outstanding is dropped and counted in ``CPL_DROPS``.
 ``cpl_ready`` is high in normal operation, because staging space was reserved when
 the read was issued. It falls only in reset, in the initialization walk, and for
@@ -241,7 +253,8 @@ completions leave in that order on this posted port, which never waits for
 * no window and no cache entry in the range remains;
 * every read that was in flight through a page in the range has retired;
 * every descriptor fetched through such a page and not yet delivered has been
-  discarded, and its queue has been rewound to its consumed index;
+  discarded, and its queue, unless stopped on an error, has been rewound to its
+  consumed index;
 * every descriptor whose buffer was translated through a cleared cache entry has
   been delivered.
 
@@ -297,7 +310,9 @@ Descriptors out
      - Queue
    * - ``[191:189]``
      - Fault code: 0 none, 1 translation failed (R and W both zero), 2 read
-       permission missing, 3 write permission missing, 4 buffer crosses its 4 KB page
+       permission missing, 3 write permission missing, 4 buffer crosses its 4 KB
+       page. When more than one applies, the lowest code is given (1 before 2
+       or 3, and those before 4).
 
 The buffer needs write permission when flag bit 1 (``VIRTQ_DESC_F_WRITE``) is
 set and read permission otherwise. A faulted descriptor is delivered like any other,
@@ -355,8 +370,9 @@ on unchanged one ``ring_clk`` cycle later. A request for this node is taken off 
 ring, and its response is sent in place of a later empty slot with the request's
 node, sequence number and address. The node handles one request at a time. A
 request for this node that arrives while another is being served, during a core
-reset or during the initialization walk gets an error response with data zero at
-once, in place of the request. A write's response carries the written data.
+reset or the initialization walk, or in the refusal periods after either reset
+(see Clocks and resets) gets an error response with data zero at once, in place
+of the request. A write's response carries the written data.
 
 Registers
 ~~~~~~~~~
@@ -418,8 +434,9 @@ base. A write of ``Q_CTRL`` programs the queue in this order:
 3. the new base, size and enable are written, with fetch and consumed indices
    ``{1, 0}`` and the error status cleared.
 
-The response is sent after step 3. A queue whose read ended in error is stopped
-with ``Q_STATUS[49]`` set, and stays stopped until ``Q_CTRL`` is written again.
+The response is sent after step 3. A queue whose read ended in error, or whose
+ring page was translated without read permission, is stopped with
+``Q_STATUS[49]`` set, and stays stopped until ``Q_CTRL`` is written again.
 
 Where requests meet
 -------------------
@@ -446,7 +463,8 @@ Where requests meet
        the completion waits until the read's last beat has arrived.
    * - An Invalidate Request against a half-delivered block
      - A block whose first descriptor has left staging is delivered whole before
-       the walk, and the queue's consumed index moves past it. Blocks not yet
+       the walk, and the queue's consumed index moves past it. A block cut short
+       by an error beat is the exception (see Completions). Blocks not yet
        started are discarded and fetched again.
    * - Ring programming against traffic on the same queue
      - Programming is carried out between picks, in the order above. Beats of
@@ -454,9 +472,9 @@ Where requests meet
        ``Q_CTRL`` response applies to the new ring.
    * - An error completion under an invalidation
      - The errored read retires at its ``cpl_last`` beat, which lets the
-       invalidation complete. The queue stops with an error status and is not
-       rewound into use.
-   * - Picks waiting for a staging block when an Invalidate Request arrives
+       invalidation complete. The queue stops at the error beat and is neither
+       rewound nor woken by the invalidation.
+   * - Picks without a tag and staging block when an Invalidate Request arrives
      - Picks that have no tag and block yet are cancelled with their context
        unchanged and their queues left pending, so the invalidation never waits
        for staging space.

@@ -172,17 +172,29 @@ and no contention. Cycle 1 is the cycle after the doorbell is taken.
      - Request slice, ``req_valid`` high
 
 The path takes 7 cycles, so the bound has 2 cycles of margin. A stage that
-placed timing forces us to split can take one of them. The queue's pending bit is
-set again in cycle 6, after its context write has started, so a queue is never
-picked twice with its write in flight. A window that misses in cycle 5 asks for
-its translation and drops the pick. The window fill sets the queue pending again,
-so a queue is never left waiting without a wake-up.
+placed timing forces us to split can take one of them. A window that misses in
+cycle 5 asks for its translation and drops the pick. The window fill sets the
+queue pending again, so a queue is never left waiting without a wake-up.
+
+Two rules keep the pick safe (P1 and P2 in the design review). First, the pick
+skips every queue that has a pick in cycles 4 to 6 or a fetch-index write still
+waiting for its bank. Such a queue keeps its pending bit, and a set in the cycle
+of the pick's clear wins, so a doorbell that arrives meanwhile is served by the
+next pick. Without this mask, two doorbells in consecutive cycles get the queue
+picked again while its first pick is in cycle 5 with its context write still to
+come. Second, we pick only while a tag and a staging block are free for this pick
+and for every pick already in cycles 4 to 6, so cycle 6 never waits for a block
+while it holds a context word. With staging full and the sink stalled, such a
+wait would deadlock against the consumed-index update of the block being
+delivered, which needs the same word.
 
 Descriptor path
 ~~~~~~~~~~~~~~~
 
 The bound is 7 cycles from the first beat of a completion to its first
-descriptor, with a cache hit and no contention.
+descriptor, with a cache hit and no contention. Here that means the read's block
+is at the head of staging with no backlog ahead of it. A read that returns behind
+other blocks waits for them, and that wait is outside the bound.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +232,8 @@ makes the bound. Without it, four back-to-back beats keep the one-port staging
 banks busy writing, and the first descriptor would leave in cycle 10.
 
 The workload run prints both figures (``FIGURE db_to_req_cycles`` and ``FIGURE
-cpl_to_desc_cycles``) and fails when a read exceeds its bound.
+cpl_to_desc_cycles``) and fails when a read that meets a bound's conditions
+exceeds it.
 
 Memories
 --------
@@ -348,8 +361,9 @@ Invalidations are processed one at a time, in arrival order.
    cancelled, with their context unchanged and their pending bits set again. Picks
    that have both finish cycle 6, so their reads are in the tracker. Translation
    completions already taken are written. Staging reads stop at a block boundary,
-   and a block whose first descriptor has left staging is delivered whole. The
-   output path drains, so every consumed index is written.
+   and a block whose first descriptor has left staging is delivered whole, unless
+   an error beat has cut it short (see Errors). The output path drains, so every
+   consumed index is written.
 2. The range is compared with every tracker entry, staging block and outstanding
    translation request. A matching translation request is marked stale, and its
    completion is dropped and the translation asked for again.
@@ -357,7 +371,8 @@ Invalidations are processed one at a time, in arrival order.
    cycles). A queue is affected if one of its windows, in-flight reads or staged
    blocks matches. Its matching windows are cleared, its in-flight reads and
    staged blocks are marked stale, its fetch index is rewound to its consumed
-   index, and it is set pending. The shadow index is left alone.
+   index, and it is set pending unless it has stopped on an error. The shadow
+   index is left alone.
 4. The cache sets that the range covers are walked and the matching ways
    cleared, with lookups paused. The output path is empty now, so
    ``desc_flush_valid`` is raised and held until ``desc_flush_ready``. The picker
@@ -365,33 +380,39 @@ Invalidations are processed one at a time, in arrival order.
 5. The Invalidation Completion is offered on ``invc`` once every stale read has
    retired at its ``cpl_last`` beat and the flush has ended.
 
-Cancelling untagged picks in step 1 matters when the sink has stalled and all 64
-blocks are taken. A pick waiting for a block could otherwise wait for a staging
-read, which step 1 itself stops. The flush handshake in step 4 is needed because
-the packet engine's buffer accesses use the translations of descriptors it
-already holds. Until it reports them finished, the host must not reuse the page.
+With the reservation at the pick (see Fetch path) no pick waits for a block, so
+cancelling untagged picks in step 1 is a second guard. Without both, a pick
+waiting for a block with the sink stalled and all 64 blocks taken would wait for
+a staging read, which step 1 itself stops. The flush handshake in step 4 is
+needed because the packet engine's buffer accesses use the translations of
+descriptors it already holds. Until it reports them finished, the host must not
+reuse the page.
 
 Steps 1 to 4 stop fetch and output for about 300 cycles on a one-page range,
 mostly the context walk. A range that covers many cache sets adds one cycle per
 set. Stale reads keep their tags until ``cpl_last``, and their beats are written
 and then discarded with the block.
 
-Two Murphi models check these rules at the smallest size at which requests
-collide. The message model covers reads, completions, translation requests and
-completions, invalidations and errors. The fetch and context pipeline model covers
-the stages above with only the stalls and bypasses stated here.
-
 Errors
 ------
 
-A beat with ``cpl_error`` marks its whole read errored. The tag is kept until the
-read's ``cpl_last`` beat, because later beats of a split completion may still
-arrive, and a reused tag would take them as another read's data. The errored block
-is skipped without a consumed-index update, and its queue stops with
-``Q_STATUS[49]`` set. Blocks of that queue behind the errored one are discarded
-too, so the queue's descriptors leave without a gap. The queue stays stopped until
-``Q_CTRL`` is written again. Under an invalidation an errored read retires at its
-``cpl_last`` beat like any other, and its queue is not rewound into use.
+A beat with ``cpl_error`` marks its whole read errored, and its queue stops at
+that beat with ``Q_STATUS[49]`` set. The tag is kept until the read's
+``cpl_last`` beat, because later beats of a split completion may still arrive, and
+a reused tag would take them as another read's data. Every later read and staged
+block of the stopped queue is discarded, so its descriptors leave without a gap.
+Blocks ahead of the errored read in ring order are still delivered (M1). The
+errored block gets no consumed-index update. If the head-block bypass has
+already sent part of it, the descriptors that left before the error beat stay
+delivered and the rest are dropped. The queue stays stopped until ``Q_CTRL`` is written again.
+
+The stop is taken at the error beat, not when staging reaches the block, and it
+holds whatever an invalidation marks stale later (M2). The walk neither rewinds
+nor wakes a stopped queue, and a block cut short by an error does not count as
+started in step 1. Otherwise the walk could mark the errored block stale, staging
+would free it without stopping the queue, and the rewind would fetch again
+descriptors that had already left. Under an invalidation an errored read still
+retires at its ``cpl_last`` beat like any other.
 
 A ring window whose translation comes back without read permission also stops its
 queue with the error status, since the ring cannot be read.
@@ -420,6 +441,51 @@ invalidations:
 4. The new base, size and enable are written with fetch and consumed indices
    ``{1, 0}`` and the error status cleared. The ring response is sent after this.
 
+Protocol models
+---------------
+
+We checked the fetch, translation and invalidation rules with two Murphi models
+at the smallest sizes at which requests collide. The message model works one
+message at a time. It holds the host link as one ordered channel, the translation
+agent, two queues with two windows each, read tags, staging blocks, a translation
+request slot and the invalidation queue, with error beats and ring programming.
+The pipeline model fires one rule a clock cycle. It holds the doorbell port, the
+pick, cycles 4 to 6, one context bank and one window bank with their arbitration,
+the tags, the staging blocks and the consumed-index update, with only the stalls
+and bypasses stated here.
+
+Together they check that a tag is reused only when the link owes it no beat, that
+every delivered descriptor is the expected one read through a live translation,
+that Invalidation Completions and each queue's descriptors keep their order, that
+no queue is picked twice with its fetch-index write in flight or left without a
+wake-up, that the rewind point equals the delivered point, and that nothing
+deadlocks. They leave out the translation cache and its walk, the flush
+handshake, failed window translations, ranges of more than one page, ring wrap
+and core reset. The pipeline model also leaves out errors, programming,
+completion beats, the head-block bypass and the output FIFO. The bench covers
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - States
+     - Result
+   * - Message model, three event budgets (errors, invalidations, programming)
+     - 4.6 to 8.3 million each
+     - Pass
+   * - Pipeline model
+     - 2.3 million
+     - Pass
+   * - Six runs, each with one rule of this plan broken
+     - 0.3 to 770 thousand
+     - Each fails as intended
+
+Rules M1 and M2 (Errors) and P1 and P2 (Fetch path) come from counterexamples of
+the models as first written, and the design review lists them. The document
+Protocol models gives the sizes, the runs and a bench test for each
+counterexample.
+
 Clocks, resets and test
 -----------------------
 
@@ -442,11 +508,47 @@ Clocks
 
 Setup is timed at SS, 0.63 V and 100 C, and hold at SS and FF, with 30 ps of
 setup and 8 ps of hold uncertainty and 5% OCV. The clocks are asynchronous.
-Register requests cross into the core by a four-phase handshake whose data is
-held stable, and responses come back the same way. The data lines are stable
-while their request is synchronized, so the constraints bound them with a
-maximum delay of one core period rather than timing them as a synchronous path.
-Each synchronizer is two flops in ``dpe_sync``.
+Register requests cross into the core in ``dpe_ring_bridge`` by a four-phase
+handshake, and responses come back the same way. Only single flops feed a
+synchronizer, and each synchronizer is two flops in ``dpe_sync`` with no reset or
+enable. The request and response words are not synchronized. They are held stable
+while the other side can sample them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Crossing
+     - Received by
+     - Why the data is stable
+   * - ``request_level``
+     - ``ring_clk`` to ``clk``
+     - ``dpe_sync``
+     - A single flop
+   * - ``acknowledge``, ``engaged``, ``busy``
+     - ``clk`` to ``ring_clk``
+     - ``dpe_sync``, 3 bits
+     - Single flops. ``busy`` is a flop of the core reset or the
+       initialization walk, so no logic reaches the synchronizer.
+   * - Request words (write, address, data, 81 bits)
+     - ``ring_clk`` to ``clk``
+     - Core register, loaded as the core half leaves idle on the synchronized
+       ``request_level``
+     - Loaded one ring cycle before ``request_level`` rises and not reloaded
+       until the core half has dropped ``engaged``. At least 6 ns old when
+       sampled.
+   * - Response words (error, data, 65 bits)
+     - ``clk`` to ``ring_clk``
+     - Ring register, loaded on the synchronized ``acknowledge``
+     - Written only at the edge that raises ``acknowledge`` and unchanged until
+       the next request. At least 8 ns old when sampled.
+   * - ``rst_n``, ``ring_rst_n``
+     - Pin to own clock
+     - ``dpe_reset_sync``, three flops
+     - Asserted for at least 16 ``ring_clk`` cycles (see Resets)
+
+The constraints therefore bound the word lines with a maximum delay of one core
+period and no hold check, rather than timing them as a synchronous path.
 
 The SRAM clock pins hang on the register tree. Every SRAM input needs about 50 ps
 of hold, which the hold buffers in the pin channels supply.
@@ -483,9 +585,10 @@ it is in reset or initializing.
 
 Both resets must be asserted for at least 16 ``ring_clk`` cycles (64 ``clk``
 cycles) with both clocks running. The length must cover both synchronizers and
-one round trip of the register handshake, so that a handshake open when either
-reset arrives ends inside the reset and both halves of the bridge are idle at
-release. The slow side sets it:
+one round trip of the register handshake, so that a handshake open when the core
+reset arrives ends inside the reset. A ring reset cannot wait for the core half,
+which may still be working on the lost request, so after release the ring half
+refuses requests until the core half has dropped it. The slow side sets it:
 
 * 3 ``ring_clk`` cycles for the ring synchronizer (12 ns), and 3 ``clk`` cycles
   for the core one, which overlap
