@@ -1,0 +1,156 @@
+# Nukualofa-DPE: synthesis, layout and checks
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth equiv early bench model lock ci-setup ci-function ci-equiv ci-early FORCE
+
+# design.json
+design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+RTL_FILES := $(call design,["files"])
+BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_FILES := $(call design,["bench"]["files"])
+BENCH_INC := $(call design,["inc"]) $(call design,["bench"]["inc"])
+CLOCK_PERIOD_NS := $(call design,["clocks"][0]["period_ns"])
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+
+# Content stamps. A stamp is rewritten only when the hash of its prerequisites and settings
+# changes, so a stage reruns on new content, never on a newer date alone. Each stage writes its
+# own marker (NAME.done) once it has passed.
+STAMP_DIR := build/dpe/stamps
+$(shell mkdir -p $(STAMP_DIR))
+
+define content_stamp
+$(file >$@.settings,$(1))
+@sha256sum $(filter-out FORCE,$^) $@.settings | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# synthesis
+# The run goes to a folder of its own and only changed files are copied over, so a netlist
+# that comes out the same keeps its date for the layout's rules.
+SYNTH_DIR := build/dpe/synth
+SYNTH_SDC := constraints/func.sdc
+
+synth: $(STAMP_DIR)/synth.done
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.done
+
+$(STAMP_DIR)/synth: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
+
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth
+	rm -rf $(SYNTH_DIR).run
+	mkdir -p $(SYNTH_DIR).run
+	@echo "synth: running, log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) $(SYNTH_DIR).run $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR).run/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR).run/synth.log; exit 1; }
+	@grep -h -E '^(Note|Warning): \[FLOW-04' $(SYNTH_DIR).run/synth.log || true
+	@cat $(SYNTH_DIR).run/thresholds.txt
+	mkdir -p $(SYNTH_DIR)
+	rsync -rc --delete $(SYNTH_DIR).run/ $(SYNTH_DIR)/
+	rm -rf $(SYNTH_DIR).run
+	touch $@
+
+# equivalence of the placed netlist, with scan held off, against the RTL
+# The checker wants a real folder, with its inputs one folder below.
+PLACED_DEF ?= build/dpe/place/dpe.def
+EQUIV_DIR := build/dpe/equiv
+
+equiv: $(STAMP_DIR)/equiv.done
+
+$(STAMP_DIR)/equiv: $(PLACED_DEF) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB) \
+  tools/def_netlist.tcl tools/drop_ports.tcl tools/tools.mk FORCE
+	$(call content_stamp,$(REFERENCE_RUN) $(EQUIV_RUN) $(EQUIV_LIBS) $(TOOL_VERSIONS))
+
+$(STAMP_DIR)/equiv.done: $(STAMP_DIR)/equiv
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: netlist of $(PLACED_DEF), reference and proof in $(EQUIV_DIR)"
+	@env DEF_FILE=$(PLACED_DEF) NETLIST_FILE=$(EQUIV_DIR)/placed.v $(EQUIV_NETLIST_RUN) \
+	  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	$(DROP_SCAN_OUTPUTS) $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/in/dpe.v dpe scan_out
+	@$(REFERENCE_RUN) -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/reference.findings \
+	  $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@{ cat $(EQUIV_JOB); \
+	  echo "liberty_files: $(call yaml_list,$(EQUIV_LIBS))"; \
+	  echo "threads: $(THREADS)"; } > $(EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 \
+	  || { grep -E 'Verdict|difference|diagnosis' $(EQUIV_DIR)/run.log | tail -n 20; exit 1; }
+	@grep -E 'Verdict' $(EQUIV_DIR)/run.log
+	touch $@
+
+# early sign-off of the constraints on the placed DEF, or on the netlist before placement
+EARLY_INPUT ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+EARLY_DIR := build/signoff_early
+
+early: $(STAMP_DIR)/early.done
+
+$(STAMP_DIR)/early: $(EARLY_INPUT) signoff/dpe.toml signoff/dpe.limits.toml design.json \
+  constraints/func.sdc constraints/shift.sdc FORCE
+	$(call content_stamp,$(EARLY_INPUT))
+
+$(STAMP_DIR)/early.done: $(STAMP_DIR)/early
+	signoff run signoff/dpe.toml --early $(EARLY_INPUT) --out $(EARLY_DIR) -j $(THREADS) \
+	  > $(STAMP_DIR)/early.log 2>&1 || { tail -n 40 $(STAMP_DIR)/early.log; exit 1; }
+	tail -n 1 $(STAMP_DIR)/early.log
+	touch $@
+
+# testbench runs in the simulator, one for each entry of the bench's plusargs
+BENCH_DIR := build/dpe/bench
+
+bench: $(STAMP_DIR)/bench.done
+
+$(STAMP_DIR)/bench: $(RTL_FILES) $(BENCH_FILES) design.json FORCE
+	$(call content_stamp,$(SIM_BENCH) $(SIM_VERSION))
+
+$(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while IFS= read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	  if $(SIM_BENCH) $(RTL_FILES) $(BENCH_FILES) $$arguments +period_ns=$(CLOCK_PERIOD_NS) \
+	       > $(BENCH_DIR)/$$name.log 2>&1 && [ "$$($(call SIM_BENCH_LAST,$(BENCH_DIR)/$$name.log))" = "BENCH PASS" ]; then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL ($(BENCH_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	[ $$failed -eq 0 ]
+	touch $@
+
+# protocol models, outside CI
+model:
+	bash model/run.sh
+
+# specification lock and design description
+lock:
+	signoff run signoff/dpe.toml --only lock,design --out build/signoff_lock -j $(THREADS)
+
+# landing checks
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci-setup:
+	@echo "$(TOOL_VERSIONS)"
+	@[ -n "$(SYNTH_VERSION)" ] && [ -n "$(PNR_VERSION)" ] && [ -n "$(SIM_VERSION)" ] && [ -n "$(EQUIV_VERSION)" ]
+
+ci-function:
+	signoff run signoff/dpe.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff_ci -j $(THREADS)
+
+ci-equiv: equiv
+
+ci-early: early

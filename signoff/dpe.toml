@@ -1,0 +1,71 @@
+include = "signoff/dpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dpe/synth/dpe.v"
+def = "build/dpe/final/dpe.def"
+gds = "build/dpe/final/dpe.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SCAN_ENABLE_FREE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after the floorplan; the RTL ties the scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous pin into the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pin into the ring reset synchronizer"
+
+# ring bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request_level"]
+reason = "request level of the four-phase handshake, ring to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.acknowledge", "u_ring_bridge.engaged", "u_ring_bridge.busy"]
+reason = "acknowledge, engaged and busy levels of the handshake, core to ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.held_write", "u_ring_bridge.held_addr", "u_ring_bridge.held_wdata"]
+reason = "request words held stable from a ring cycle before the request level rises until the next request; the core loads them once it has synchronized the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response_error", "u_ring_bridge.response_rdata"]
+reason = "response words held from the core cycle that raises acknowledge until the next request; the ring loads them once it has synchronized acknowledge"
