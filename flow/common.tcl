@@ -1,0 +1,192 @@
+# Shared steps of the layout stages
+
+proc load_libraries {} {
+  set_thread_count $::env(FLOW_THREADS)
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS_SS) {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  load_libraries
+  read_db $::env(BUILD)/$stage/$::env(DESIGN).odb
+}
+
+# The constraints leave scan_en free, or hold it at its functional value
+proc read_constraints {scan_enable_free} {
+  set ::env(SCAN_ENABLE_FREE) $scan_enable_free
+  read_sdc $::env(FUNC_SDC)
+  source $::env(SET_RC_TCL)
+  if {[info exists ::env(PNR_HOOK_TCL)] && $::env(PNR_HOOK_TCL) ne ""} {
+    source $::env(PNR_HOOK_TCL)
+  }
+}
+
+proc save_stage {stage} {
+  set folder $::env(BUILD)/$stage
+  file mkdir $folder
+  write_db $folder/$::env(DESIGN).odb
+  write_def $folder/$::env(DESIGN).def
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {int(round($microns * [[ord::get_db_block] getDbUnitsPerMicron]))}
+}
+
+# DFFHQNx1 has the same D-to-QN function as SDFHx1 with SE low, so the swap needs no inverter.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+# Area of the union of keep-out boxes inside the union of region boxes, boxes as {x0 y0 x1 y1}
+proc covered_area {regions keepouts} {
+  set xs {}
+  set ys {}
+  foreach box [concat $regions $keepouts] {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs $i+1]
+    set xm [expr {($xa + $xb) / 2}]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys $j+1]
+      set ym [expr {($ya + $yb) / 2}]
+      if {[box_hit $regions $xm $ym] && [box_hit $keepouts $xm $ym]} {
+        set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+      }
+    }
+  }
+  return $area
+}
+
+proc box_hit {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc box_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $area
+}
+
+# Core of the design as boxes: the die polygon moved in by the core margin
+proc core_boxes {} {
+  set points {}
+  foreach point [[[ord::get_db_block] getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    lappend points [microns $x] [microns $y]
+  }
+  polygon_boxes [inset_polygon $points $::env(FP_CORE_MARGIN)]
+}
+
+# Each corner of a rectilinear polygon moves along the inward normals of its two edges
+proc inset_polygon {points distance} {
+  set count [expr {[llength $points] / 2}]
+  set twice_area 0.0
+  for {set k 0} {$k < $count} {incr k} {
+    set next [expr {($k + 1) % $count}]
+    set twice_area [expr {$twice_area + [lindex $points [expr {2 * $k}]] * [lindex $points [expr {2 * $next + 1}]] \
+      - [lindex $points [expr {2 * $next}]] * [lindex $points [expr {2 * $k + 1}]]}]
+  }
+  set turn [expr {$twice_area > 0 ? 1 : -1}]
+  set moved {}
+  for {set k 0} {$k < $count} {incr k} {
+    set prev [expr {($k + $count - 1) % $count}]
+    set next [expr {($k + 1) % $count}]
+    lassign [lrange $points [expr {2 * $prev}] [expr {2 * $prev + 1}]] xp yp
+    lassign [lrange $points [expr {2 * $k}] [expr {2 * $k + 1}]] x y
+    lassign [lrange $points [expr {2 * $next}] [expr {2 * $next + 1}]] xn yn
+    set normal_x [expr {$turn * (-[sign [expr {$y - $yp}]] - [sign [expr {$yn - $y}]])}]
+    set normal_y [expr {$turn * ([sign [expr {$x - $xp}]] + [sign [expr {$xn - $x}]])}]
+    lappend moved [expr {$x + $distance * $normal_x}] [expr {$y + $distance * $normal_y}]
+  }
+  return $moved
+}
+
+proc sign {value} {
+  expr {$value > 0 ? 1 : ($value < 0 ? -1 : 0)}
+}
+
+# Rectilinear polygon cut into horizontal slabs
+proc polygon_boxes {points} {
+  set ys {}
+  foreach {x y} $points {
+    lappend ys $y
+  }
+  set ys [lsort -real -unique $ys]
+  set count [expr {[llength $points] / 2}]
+  set boxes {}
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set ya [lindex $ys $j]
+    set yb [lindex $ys $j+1]
+    set ym [expr {($ya + $yb) / 2}]
+    set crossings {}
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lrange $points [expr {2 * $k}] [expr {2 * $k + 1}]] xa ya_edge
+      set next [expr {($k + 1) % $count}]
+      lassign [lrange $points [expr {2 * $next}] [expr {2 * $next + 1}]] xb yb_edge
+      if {$xa == $xb && (($ya_edge < $ym && $yb_edge > $ym) || ($ya_edge > $ym && $yb_edge < $ym))} {
+        lappend crossings $xa
+      }
+    }
+    set crossings [lsort -real $crossings]
+    foreach {xa xb} $crossings {
+      lappend boxes [list $xa $ya $xb $yb]
+    }
+  }
+  return $boxes
+}
+
+proc keepout_boxes {halo} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+      [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+  }
+  return $boxes
+}
+
+# Cell area without macros, taps, fill and decap
+proc logic_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}

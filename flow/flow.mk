@@ -1,0 +1,106 @@
+# Layout stages of the dpe level
+
+ifndef PNR
+-include tools/tools.mk
+endif
+include flow/platform.mk
+include flow/settings.mk
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+PNR_HOOK_TCL ?=
+
+export DESIGN BUILD FUNC_SDC SYNTH_NETLIST FLOW_THREADS PNR_HOOK_TCL
+export TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS LIBS_TT LIBS_FF SET_RC_TCL TRACKS_TCL
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+export $(sort $(filter FP_% PDN_% SCAN_% PLACE_%,$(.VARIABLES)))
+
+COMMON_VARS = PNR FLOW_THREADS TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS SET_RC_TCL TRACKS_TCL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PNR_HOOK_TCL
+
+.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route final FORCE
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).def
+pdn: $(BUILD)/pdn/$(DESIGN).def
+scan: $(BUILD)/scan/$(DESIGN).def
+place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).png
+
+# Input hash of one stage: $(1) stage, $(2) files, $(3) variable names
+#
+# The hash file is rewritten only when the content of the stage's inputs or the value of its
+# settings changes. A stage that reruns and writes the same DEF leaves the next one alone,
+# so an edit restarts the flow from its own stage and no further than it must.
+define stage_hash
+$(BUILD)/$(1)/inputs.sha256: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(sort $(3)),'$(v)=$($(v))'); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# One stage run: $(1) stage
+define stage_run
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"
+	@start=$$(date +%s); status=0; \
+	$(PNR) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/$(1)/$(1).log; \
+	exit $$status
+endef
+
+FLOW_SCRIPTS = flow/common.tcl
+
+$(eval $(call stage_hash,floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) $(SYNTH_NETLIST), \
+  $(COMMON_VARS) $(filter FP_%,$(.VARIABLES))))
+$(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha256
+	$(call stage_run,floorplan)
+
+$(eval $(call stage_hash,pdn,flow/pdn.tcl $(FLOW_SCRIPTS) $(BUILD)/floorplan/$(DESIGN).def, \
+  $(COMMON_VARS) $(filter PDN_%,$(.VARIABLES))))
+$(BUILD)/pdn/$(DESIGN).def: $(BUILD)/pdn/inputs.sha256
+	$(call stage_run,pdn)
+
+$(eval $(call stage_hash,scan,flow/scan.tcl $(FLOW_SCRIPTS) $(BUILD)/pdn/$(DESIGN).def, \
+  $(COMMON_VARS) PLACE_DENSITY $(filter SCAN_%,$(.VARIABLES))))
+$(BUILD)/scan/$(DESIGN).def: $(BUILD)/scan/inputs.sha256
+	$(call stage_run,scan)
+
+$(eval $(call stage_hash,place,flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/scan/$(DESIGN).def $(FUNC_SDC), \
+  $(COMMON_VARS) FUNC_SDC $(filter PLACE_%,$(.VARIABLES))))
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha256
+	$(call stage_run,place)
+
+# Picture of a stage's layout, drawn by OpenROAD from its DEF
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# Settings as the flow sees them, for the checks
+print-settings:
+	@$(foreach v,DESIGN BUILD TECH_LEF SC_LEFS MACRO_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+	  $(sort $(filter FP_% PDN_% SCAN_% PLACE_%,$(.VARIABLES))),printf '%s=%s\n' '$(v)' '$($(v))';)
+
+# A script of one's own in the flow's environment, such as a report on a saved stage
+run-script:
+	$(PNR) $(SCRIPT)
+
+# Landing checks: the flow through placement with no unconstrained endpoint, no constraint
+# that matches nothing, legal macros and joined supplies; then the floorplan and scan targets
+ci-place: place
+	@rm -f $(BUILD)/place/landing_checks.rpt; status=0; $(PNR) flow/place_checks.tcl > $(BUILD)/place/landing_checks.log 2>&1 || status=$$?; \
+	cat $(BUILD)/place/landing_checks.rpt 2>/dev/null || tail -n 20 $(BUILD)/place/landing_checks.log; \
+	if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing|matches nothing)' $(BUILD)/place/landing_checks.log; then \
+	  echo "FAIL  constraints            a constraint matches nothing"; status=1; \
+	else echo "PASS  constraints            every constraint matches"; fi; \
+	exit $$status
+
+ci-floorplan: check-floorplan check-floorplan-test
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place/$(DESIGN).def
+	$(PYTHON) scripts/check_floorplan.py $<
+
+check-floorplan-test: $(BUILD)/place/$(DESIGN).def
+	$(PYTHON) tests/cases/check_floorplan_bad_pin.py $<
+
+cts route final:
+	@echo "$@: stage not written yet" >&2; exit 1

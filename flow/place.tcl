@@ -1,0 +1,89 @@
+# Placement: timing-driven global placement at the slow corner, repair, legalization
+
+source flow/common.tcl
+load_stage scan
+
+# Placement aims at functional timing, as sign-off reads it, so scan_en is held at 0 and keeps
+# its full fanout until its buffer tree is built with the clock tree.
+read_constraints $::env(PLACE_SCAN_ENABLE_FREE)
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Global placement from the scan stage's placement
+set routability [expr {$::env(PLACE_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -skip_initial_place -density $::env(PLACE_DENSITY)
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Setup repair on estimated wires, ideal clocks
+if {$::env(PLACE_REPAIR_TIMING)} {
+  estimate_parasitics -placement
+  repair_timing -setup
+}
+
+# Legalization
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage place
+
+# Reports
+set folder $::env(BUILD)/place
+set digits 1
+
+proc clock_slack {clock} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr count
+  }
+  list $worst $total $count
+}
+
+set summary [open $folder/timing.rpt w]
+puts $summary "Placed timing, slow corner, estimated wires, ideal clocks"
+puts $summary ""
+puts $summary [format "%-12s %12s %12s %10s" clock "worst (ps)" "TNS (ps)" failing]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  lassign [clock_slack $clock] worst total count
+  if {$worst ne ""} {
+    puts $summary [format "%-12s %12.1f %12.1f %10d" $clock $worst $total $count]
+  }
+}
+close $summary
+
+report_checks -path_delay max -group_path_count $::env(PLACE_REPORT_PATHS) -endpoint_path_count 1 \
+  -format end -digits $digits >> $folder/timing.rpt
+report_checks -path_delay max -path_group clk -group_path_count $::env(PLACE_REPORT_PATHS) \
+  -endpoint_path_count 1 -fields {slew capacitance fanout input_pin} -digits $digits > $folder/worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
+report_design_area > $folder/area.rpt
+
+set halo $::env(FP_MACRO_HALO)
+set core [core_boxes]
+set free [expr {[box_area $core] - [covered_area $core [keepout_boxes $halo]]}]
+set cells [logic_cell_area]
+set flavours [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set count [tcl::mathop::+ {*}[dict values $flavours]]
+set out [open $folder/utilization.rpt w]
+puts $out [format "cell area %.1f um2, free area %.1f um2, utilization %.1f %%" $cells $free [expr {100 * $cells / $free}]]
+puts $out [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f %%)" $count [dict get $flavours R] \
+  [dict get $flavours L] [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $count}]]
+close $out
