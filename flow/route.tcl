@@ -1,0 +1,111 @@
+# Hold repair at both corners, global and detailed routing, fill
+
+source flow/common.tcl
+
+# Both corners
+#
+# Setup is judged at the slow corner and hold at both, the fast one binding. Each SRAM input
+# needs 50 ps of hold by its Liberty, which the repair meets with buffers in the pin channels.
+set_thread_count $::env(FLOW_THREADS)
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIBS_SS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FF) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BUILD)/cts/$::env(DESIGN).odb
+
+# Hold is repaired with scan_en free, so that the shift paths are timed too, and setup with
+# scan_en held at 0, as sign-off's functional mode times it.
+set ::clock_tree_built 1
+read_constraints 1
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform bars every cell with xp in its name, the hold buffers among them.
+unset_dont_use $::env(ROUTE_HOLD_CELLS)
+
+# Hold repair
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# Global route
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set folder $::env(BUILD)/route
+file mkdir $folder
+global_route -congestion_report_file $folder/congestion.rpt
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_case_analysis $scan_enable
+
+# Only what misses is repaired again. The repair otherwise pads ends that already meet hold, about
+# 3,000 buffers on the new estimates; ROUTE_HOLD_ARGS has the tool's own option against that.
+repair_timing -hold -hold_margin 0 {*}$::env(ROUTE_HOLD_ARGS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1 > $folder/global_route.rpt
+report_tns -min -digits 1 >> $folder/global_route.rpt
+set_case_analysis 0 $scan_enable
+report_worst_slack -max -digits 1 >> $folder/global_route.rpt
+report_tns -max -digits 1 >> $folder/global_route.rpt
+
+# Antennas
+#
+# The kit's technology LEF has no antenna rules, so this finds nothing today. It stays so that
+# a changed LEF is caught.
+set antennas [check_antennas -report_file $folder/antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $folder/antenna_after.rpt
+}
+
+# Detailed route
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_thread_count $::env(FLOW_THREADS)
+
+# Fill
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement
+
+save_stage route
+
+# Timing on the global routes, for the stage's record; sign-off and the clock check extract
+set report $folder/timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1 >> $report
+}
+unset_case_analysis $scan_enable
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
