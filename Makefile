@@ -2,12 +2,13 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 .DEFAULT_GOAL := synth
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock ci-setup ci-function ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench model lock signoff ci-setup ci-function ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -136,6 +137,13 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 # protocol models, outside CI
 model:
 	bash model/run.sh
+
+# sign-off of the final layout, then the project's own checks
+SIGNOFF_DIR := build/signoff
+
+signoff: final
+	signoff run signoff/dpe.toml --out $(SIGNOFF_DIR) -j $(THREADS)
+	$(MAKE) own-checks
 
 # specification lock and design description
 lock:

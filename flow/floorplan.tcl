@@ -259,7 +259,8 @@ tapcell -distance $::env(FP_TAP_DISTANCE) \
 # Pins by interface
 #
 # Buses go on every second track of M4 (upright edges) or M5 (flat edges), in bit order,
-# from a start point along the edge. Each pin lies inside the die against its edge.
+# from a start point along the edge. Each pin lies inside the die against its edge, or just off
+# it on the notch faces.
 proc bit_order {ports} {
   lsort -dictionary $ports
 }
@@ -277,14 +278,18 @@ proc place_pin_row {ports edge start step_sign} {
   set step [expr {$step * $tracks}]
   set position [snap [dbu $start] $origin [expr {$step / $tracks}] nearest]
   set depth 0.042
+
+  # The router takes the notch for an obstruction, so a pin that touches a notch face shorts it.
+  # Pins there stand back from the face by the wide-metal spacing.
+  set notch_depth [expr {$depth + $::env(FP_NOTCH_PIN_SETBACK)}]
   foreach port $ports {
     set along [microns $position]
     switch $edge {
       north { set location [list $along [expr {$die_height - $depth}]] }
       south { set location [list $along $depth] }
       west { set location [list $depth $along] }
-      notch_west { set location [list [expr {$die_width / 2 - $depth}] $along] }
-      notch_south { set location [list $along [expr {$die_height / 2 - $depth}]] }
+      notch_west { set location [list [expr {$die_width / 2 - $notch_depth}] $along] }
+      notch_south { set location [list $along [expr {$die_height / 2 - $notch_depth}]] }
     }
     place_pin -pin_name $port -layer $layer -location $location
     set position [expr {$position + $step_sign * $step}]

@@ -3,17 +3,19 @@
 ifndef PNR
 -include tools/tools.mk
 endif
+include tools/layout.mk
 include flow/platform.mk
 include flow/settings.mk
 
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 PNR_HOOK_TCL ?=
 
 export DESIGN BUILD FUNC_SDC SYNTH_NETLIST FLOW_THREADS PNR_HOOK_TCL
 export TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS LIBS_TT LIBS_FF SET_RC_TCL TRACKS_TCL
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
-export $(sort $(filter FP_% PDN_% SCAN_% PLACE_%,$(.VARIABLES)))
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER EXTRACTION_RULES CTS_ARGS ROUTE_HOLD_ARGS
+export $(sort $(filter FP_% PDN_% SCAN_% PLACE_% CTS_% ROUTE_%,$(.VARIABLES)))
 
 COMMON_VARS = PNR FLOW_THREADS TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS SET_RC_TCL TRACKS_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PNR_HOOK_TCL
@@ -24,25 +26,29 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).def
 pdn: $(BUILD)/pdn/$(DESIGN).def
 scan: $(BUILD)/scan/$(DESIGN).def
 place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).png
+cts: $(BUILD)/cts/$(DESIGN).def
+route: $(BUILD)/route/$(DESIGN).def
+final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
 
-# Input hash of one stage: $(1) stage, $(2) files, $(3) variable names
+# Input hash of one stage: $(1) stage, $(2) files, $(3) variable names, $(4) name of the hash
+# file when a stage has more than one step (default inputs)
 #
 # The hash file is rewritten only when the content of the stage's inputs or the value of its
 # settings changes. A stage that reruns and writes the same DEF leaves the next one alone,
 # so an edit restarts the flow from its own stage and no further than it must.
 define stage_hash
-$(BUILD)/$(1)/inputs.sha256: FORCE $(2)
+$(BUILD)/$(1)/$(if $(4),$(4),inputs).sha256: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(sort $(3)),'$(v)=$($(v))'); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# One stage run: $(1) stage
+# One stage run: $(1) stage, $(2) script (default flow/STAGE.tcl)
 define stage_run
 	@mkdir -p $(BUILD)/$(1)
 	@echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"
 	@start=$$(date +%s); status=0; \
-	$(PNR) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || status=$$?; \
+	$(PNR) $(if $(2),$(2),flow/$(1).tcl) > $(BUILD)/$(1)/$(1).log 2>&1 || status=$$?; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BUILD)/$(1)/$(1).log; \
 	exit $$status
 endef
@@ -68,6 +74,35 @@ $(eval $(call stage_hash,place,flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/scan/$(DE
   $(COMMON_VARS) FUNC_SDC $(filter PLACE_%,$(.VARIABLES))))
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha256
 	$(call stage_run,place)
+
+$(eval $(call stage_hash,cts,flow/cts.tcl $(FLOW_SCRIPTS) $(BUILD)/place/$(DESIGN).def $(FUNC_SDC), \
+  $(COMMON_VARS) FUNC_SDC PLACE_DONT_USE SCAN_ENABLE CTS_ARGS $(filter CTS_%,$(.VARIABLES))))
+$(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha256
+	$(call stage_run,cts)
+
+$(eval $(call stage_hash,route,flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/$(DESIGN).def $(FUNC_SDC), \
+  $(COMMON_VARS) LIBS_FF FUNC_SDC PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER CTS_SETUP_MARGIN \
+  ROUTE_HOLD_ARGS $(filter ROUTE_%,$(.VARIABLES))))
+$(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha256
+	$(call stage_run,route)
+
+# Final database, DEF and netlist, then the GDS and the picture, each on the content of the DEF
+$(eval $(call stage_hash,final,flow/finish.tcl $(FLOW_SCRIPTS) $(BUILD)/route/$(DESIGN).def, $(COMMON_VARS)))
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha256
+	$(call stage_run,final,flow/finish.tcl)
+
+$(eval $(call stage_hash,final,flow/gds_merge.py $(BUILD)/final/$(DESIGN).def, \
+  TECH_LEF SC_LEFS MACRO_LEFS SC_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH PYTHON_EXE,gds))
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
+	@echo "final: GDS, log in $(@D)/gds.log"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+$(eval $(call stage_hash,final,flow/picture.tcl $(BUILD)/final/$(DESIGN).def, TECH_LEF SC_LEFS MACRO_LEFS,picture))
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) PICTURE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # Picture of a stage's layout, drawn by OpenROAD from its DEF
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
@@ -101,6 +136,3 @@ check-floorplan: $(BUILD)/place/$(DESIGN).def
 
 check-floorplan-test: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) tests/cases/check_floorplan_bad_pin.py $<
-
-cts route final:
-	@echo "$@: stage not written yet" >&2; exit 1

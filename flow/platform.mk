@@ -23,3 +23,9 @@ LIBS_FF = $(call cell_libs,FF) $(MACRO_LIBS)
 
 SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cell layouts for the GDS. The SRAM and register-file views have none.
+SC_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,6 +1,6 @@
 // Nukualofa-DPE: packed-virtqueue descriptor prefetch and doorbell engine
 module dpe #(
-  parameter TRACKER_DEPTH = 40,
+  parameter TRACKER_DEPTH = 36,
   parameter RING_NODE     = 0
 ) (
   input          clk,
