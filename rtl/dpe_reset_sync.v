@@ -6,13 +6,13 @@ module dpe_reset_sync (
   output rst
 );
 
-  reg [2:0] stages;
+  reg [1:0] stages;
 
   // Assertion is synchronous too, because the scan flops have no asynchronous reset
   always @(posedge clk)
-    stages <= {stages[1:0], rst_n_in};
+    stages <= {stages[0], rst_n_in};
 
   // Scan test drives the reset straight from the pin
-  assign rst = test_mode ? ~rst_n_in : ~stages[2];
+  assign rst = test_mode ? ~rst_n_in : ~stages[1];
 
 endmodule
