@@ -50,7 +50,7 @@ Parameters and names
    * - Name
      - Value
    * - ``TRACKER_DEPTH``
-     - Read tags, 36 to 48, default 40. Set at synthesis to come nearest 50,000
+     - Read tags, 36 to 48, set to 36. Chosen at synthesis to come nearest 50,000
        cells (see Throughput).
    * - ``RING_NODE``
      - Register ring node number, default 0
@@ -544,7 +544,7 @@ while the other side can sample them.
        the next request. At least 8 ns old when sampled.
    * - ``rst_n``, ``ring_rst_n``
      - Pin to own clock
-     - ``dpe_reset_sync``, three flops
+     - ``dpe_reset_sync``, two flops
      - Asserted for at least 16 ``ring_clk`` cycles (see Resets)
 
 The constraints therefore bound the word lines with a maximum delay of one core
@@ -556,7 +556,7 @@ of hold, which the hold buffers in the pin channels supply.
 Resets
 ~~~~~~
 
-Both resets are asynchronous inputs, synchronized by three flops in their own
+Both resets are asynchronous inputs, synchronized by two flops in their own
 domain. Flops use synchronous reset or none, because the ASAP7 scan flops have no
 asynchronous reset.
 
