@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Figures are at the slow
+corner (SS, 0.63 V, 100 C) unless the column says otherwise. Slack is in ps on
+``clk``. A dash means the run did not reach that stage. Each run has a record in
+this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS (FF)
+     - Overflow
+     - Router markers
+     - Cells
+     - Area (um2)
+   * - ``t1`` first synthesis
+     - working tree before 30c549d, 40 tags
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 75,516
+     - 27,848 with macros
+   * - ``t2`` trial placement
+     - as ``t1``
+     - detailed placement, ideal clocks
+     - +39.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - 86,487 with taps
+     - 13,254 cells, 52.1% of free area
+   * - ``t3`` trial clock tree and route
+     - as ``t1``
+     - detailed route, fill, GDS
+     - +31 (estimate after global route +17.6)
+     - 0
+     - +0.6 (estimate)
+     - 281 edges at global route
+     - 1,759
+     - 2,993 hold buffers added
+     - \-
