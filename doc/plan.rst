@@ -100,7 +100,7 @@ Each unit is one module in its own file under ``rtl/``.
        bypass into the output FIFO, ``cpl_ready`` throttle
    * - ``dpe_staging``
      - The four staging banks, the 64-entry block table (queue, first index,
-       count, ring page, stale, error), the read side and the 8-descriptor
+       count, ring page, stale, error), the read side and the 12-descriptor
        output FIFO
    * - ``dpe_xlate``
      - The 4-way translation cache with lookup, miss request, fill,
@@ -315,15 +315,17 @@ the value that comes nearest 50,000 cells. At 16 tags the engine would give half
 a descriptor a cycle.
 
 Staging sees one write cycle per beat and one read cycle per four descriptors, so
-at full rate its banks are busy half of the cycles. Writes win, and the 8-entry
-output FIFO rides out four beats in a row. Reads that return close together can
-bunch for much longer, though. For example, twelve reads issued 16 cycles apart
-whose latencies fall from 500 to 368 cycles return 48 beats back to back. The
-banks then write for 48 cycles, the FIFO empties after 8, and the output would
-idle for about 40 cycles that it can never make up. To avoid this,
-``dpe_cpl_intake`` lowers ``cpl_ready`` for one cycle in four while the FIFO holds
-fewer than 4 descriptors and complete blocks wait in staging. That cycle goes to a
-staging read, which brings exactly the 4 descriptors the output needs in four
+at full rate its banks are busy half of the cycles. Writes win, and the output
+queue of three four-descriptor rows (12 descriptors) rides out four beats in a
+row. A block cut at a page end can leave a row of a single descriptor, and with
+two rows such a row ran dry while the next staging read was in flight, so the
+workload lost four cycles in 16,384. The third row covers that. Reads that return close together can bunch for much longer, though. For
+example, twelve reads issued 16 cycles apart whose latencies fall from 500 to 368
+cycles return 48 beats back to back. The banks then write for 48 cycles, the queue
+empties after 12, and the output would idle for about 36 cycles that it can never
+make up. To avoid this, ``dpe_cpl_intake`` lowers ``cpl_ready`` for one cycle in
+four while a row of the queue is free and complete blocks wait in staging. That
+cycle goes to a staging read, which brings up to 4 descriptors in four
 cycles. The link still gets three beats in four, three times the average rate.
 
 The translation cache is read every cycle at full rate, so a fill or an

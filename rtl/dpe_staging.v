@@ -1,7 +1,7 @@
 // Staging buffer between the completion port and address translation. Each beat is written into
 // four one-port banks, descriptor slot k of the beat to bank k at word {block, beat}, and a
 // 64-entry block table, used as a ring in allocation order, records what each block holds. The read
-// side delivers the head block beat by beat into a queue of two four-descriptor rows, from the banks
+// side delivers the head block beat by beat into a queue of three four-descriptor rows, from the banks
 // or straight from the port register when the arriving beat is the next one of the head block.
 // Stale blocks are freed without output, and a started block is always delivered whole. An errored
 // block is freed and reported, and the later blocks of its queue are made stale at the same time.
@@ -87,17 +87,17 @@ module dpe_staging (
   reg  [8:0]   read_queue;
   reg  [15:0]  read_end;
 
-  reg  [1:0]   row_valid;
-  reg          write_row;
-  reg          read_row;
+  reg  [2:0]   row_valid;
+  reg  [1:0]   write_row;
+  reg  [1:0]   read_row;
   reg  [1:0]   read_slot;
 
   wire [511:0] bank_rdata;
-  wire [1023:0] row_data;
-  wire [2*9-1:0]  row_queue;
-  wire [2*16-1:0] row_end;
-  wire [3:0]   row_size;
-  wire [1:0]   row_final;
+  wire [1535:0] row_data;
+  wire [3*9-1:0]  row_queue;
+  wire [3*16-1:0] row_end;
+  wire [5:0]   row_size;
+  wire [2:0]   row_final;
 
   wire [63:0]  allocate_entry;
   wire [63:0]  write_entry;
@@ -125,7 +125,8 @@ module dpe_staging (
   wire         head_open = head_valid & ~head_error & (head_started | (~head_stale & ~inv_hold));
 
   // a row is free for a new beat, counting a read in flight
-  wire         row_room = ~(row_valid[0] & row_valid[1]) & ~(read_pending & (row_valid[0] | row_valid[1]));
+  wire         rows_two = (row_valid[0] & row_valid[1]) | (row_valid[0] & row_valid[2]) | (row_valid[1] & row_valid[2]);
+  wire         row_room = ~(&row_valid) & ~(read_pending & rows_two);
 
   // bank writes win, the port bypass needs no bank cycle
   wire bypass = beat_valid & ~beat_error & (beat_block == head) & (beat_number == head_beat) & head_open & row_room & ~read_pending;
@@ -295,7 +296,7 @@ module dpe_staging (
   wire [15:0]  row_end_in = read_pending ? read_end : head_end;
 
   generate
-    for (row = 0; row < 2; row = row + 1) begin : output_row
+    for (row = 0; row < 3; row = row + 1) begin : output_row
       reg  [511:0] data;
       reg  [8:0]   queue;
       reg  [15:0]  end_index;
@@ -338,18 +339,18 @@ module dpe_staging (
 
   always @(posedge clk) begin
     if (rst) begin
-      row_valid <= 2'b00;
-      write_row <= 1'b0;
-      read_row <= 1'b0;
+      row_valid <= 3'b000;
+      write_row <= 2'd0;
+      read_row <= 2'd0;
       read_slot <= 2'd0;
     end else begin
       if (row_push) begin
         row_valid[write_row] <= 1'b1;
-        write_row <= ~write_row;
+        write_row <= (write_row == 2'd2) ? 2'd0 : write_row + 2'd1;
       end
       if (row_done) begin
         row_valid[read_row] <= 1'b0;
-        read_row <= ~read_row;
+        read_row <= (read_row == 2'd2) ? 2'd0 : read_row + 2'd1;
         read_slot <= 2'd0;
       end else if (fifo_pop) begin
         read_slot <= read_slot + 2'd1;
