@@ -249,6 +249,38 @@ foreach entry [macro_plan $die_width $die_height] {
   $inst setPlacementStatus FIRM
 }
 
+# M5 over open pin strips
+#
+# The register file's own M4 obstruction stops 0.1 um short of its pin edge, where the SRAMs'
+# covers the whole block. The router then drops vias straight onto its pins, whose M4 landings
+# come within 13 nm of the ends of the block's M4 supply bars (end-of-line, corner and wide-metal
+# spacing), and joins neighbouring pins on M5. Blocking M5 over that strip leaves access on M4
+# from the channel, as at the SRAMs.
+proc open_pin_strip {master} {
+  set strip 0
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set strip [expr {$strip == 0 ? [$box xMin] : min($strip, [$box xMin])}]
+    }
+  }
+  return $strip
+}
+
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [set strip [open_pin_strip $master]] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  }
+  puts "floorplan: M5 blocked over the [microns $strip] um pin strip of [$inst getName]"
+}
+
 # Taps, with halos kept free of rows
 tapcell -distance $::env(FP_TAP_DISTANCE) \
   -tapcell_master $::env(FP_TAP_CELL) \
@@ -280,7 +312,7 @@ proc place_pin_row {ports edge start step_sign} {
   set depth 0.042
 
   # The router takes the notch for an obstruction, so a pin that touches a notch face shorts it.
-  # Pins there stand back from the face by the wide-metal spacing.
+  # Pins there stand back from the face by more than the wide-metal spacing.
   set notch_depth [expr {$depth + $::env(FP_NOTCH_PIN_SETBACK)}]
   foreach port $ports {
     set along [microns $position]

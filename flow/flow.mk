@@ -40,7 +40,7 @@ define stage_hash
 $(BUILD)/$(1)/$(if $(4),$(4),inputs).sha256: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(sort $(3)),'$(v)=$($(v))'); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1)$(if $(4), $(4)): inputs changed"; fi
 endef
 
 # One stage run: $(1) stage, $(2) script (default flow/STAGE.tcl)

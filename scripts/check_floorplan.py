@@ -316,7 +316,9 @@ def main():
     result.report("channels", not narrow,
                   f"every pin edge faces {CHANNEL_UM} um or more" if not narrow else "narrow: " + ", ".join(narrow[:3]))
 
-    # Pin sides
+    # Pin sides. Pins on the notch faces stand back from them by the flow's setback.
+    setback = float(settings.get("FP_NOTCH_PIN_SETBACK", "0"))
+
     def side_of(box):
         x0, y0, x1, y1 = box
         tolerance = 0.001
@@ -326,9 +328,9 @@ def main():
             return "south_east" if x0 >= notch_x else "south_west"
         if x0 <= xs[0] + tolerance:
             return "west_lower" if y1 <= notch_y else "west_upper"
-        if abs(x1 - notch_x) <= tolerance and y0 >= notch_y:
+        if abs(x1 + setback - notch_x) <= tolerance and y0 >= notch_y:
             return "notch_west"
-        if abs(y1 - notch_y) <= tolerance and x0 >= notch_x:
+        if abs(y1 + setback - notch_y) <= tolerance and x0 >= notch_x:
             return "notch_south"
         if x1 >= xs[-1] - tolerance:
             return "east"
