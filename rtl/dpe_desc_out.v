@@ -85,12 +85,19 @@ module dpe_desc_out (
   assign cons_queue = cons_queue_entry[9*cons_read +: 9];
   assign cons_index = cons_index_entry[16*cons_read +: 16];
 
-  always @(posedge clk) begin
-    if (cons_push) begin
-      cons_queue_entry[9*cons_write +: 9] <= head_data[188:180];
-      cons_index_entry[16*cons_write +: 16] <= head_end;
+  // Each entry is written at a constant position. A part-select placed by cons_write comes out of
+  // synthesis as a shift by a negative amount, which the netlist simulation gets wrong.
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : cons_entry
+      always @(posedge clk) begin
+        if (cons_push & (cons_write == entry)) begin
+          cons_queue_entry[9*entry +: 9] <= head_data[188:180];
+          cons_index_entry[16*entry +: 16] <= head_end;
+        end
+      end
     end
-  end
+  endgenerate
 
   // every entry in the slice may end a block, so each needs a place in the queue
   always @(posedge clk) begin
