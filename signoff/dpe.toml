@@ -69,3 +69,9 @@ reason = "request words held stable from a ring cycle before the request level r
 scheme = "qualified"
 from = ["u_ring_bridge.response_error", "u_ring_bridge.response_rdata"]
 reason = "response words held from the core cycle that raises acknowledge until the next request; the ring loads them once it has synchronized acknowledge"
+
+# ports
+[[allow]]
+what = "unread_input"
+names = ["ats_addr[0]", "ats_addr[1]", "ats_addr[2]", "ats_addr[3]", "ats_addr[4]", "ats_addr[5]", "ats_addr[6]", "ats_addr[7]", "ats_addr[8]", "ats_addr[9]", "ats_addr[10]", "ats_addr[11]"]
+reason = "translations and Invalidate Requests name 4 KB pages, so the interface defines only ats_addr[63:12]; the byte offset bits are part of the link's message format and carry nothing"
