@@ -20,7 +20,7 @@ export $(sort $(filter FP_% PDN_% SCAN_% PLACE_% CTS_% ROUTE_%,$(.VARIABLES)))
 COMMON_VARS = PNR FLOW_THREADS TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS SET_RC_TCL TRACKS_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PNR_HOOK_TCL
 
-.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route final FORCE
+.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route final layout-picture FORCE
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 pdn: $(BUILD)/pdn/$(DESIGN).def
@@ -103,6 +103,11 @@ $(eval $(call stage_hash,final,flow/picture.tcl $(BUILD)/final/$(DESIGN).def, TE
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/picture.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) PICTURE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# The README's small picture of the routed layout, committed as doc/layout.png
+layout-picture: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/layout.png) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/final/layout_picture.log 2>&1
 
 # Picture of a stage's layout, drawn by OpenROAD from its DEF
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
