@@ -150,7 +150,7 @@ lock:
 	signoff run signoff/dpe.toml --only lock,design --out build/signoff_lock -j $(THREADS)
 
 # landing checks
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci-setup:
 	@echo "$(TOOL_VERSIONS)"

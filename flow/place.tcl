@@ -17,6 +17,25 @@ global_placement -timing_driven {*}$routability -skip_initial_place -density $::
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# Port buffers are kept from here to the end. Setup repair otherwise takes some of them out or
+# folds them into rebuilt logic, which leaves a port driving gates with no buffer of its own.
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 repair_design
 
 # Setup repair on estimated wires, ideal clocks

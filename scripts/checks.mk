@@ -27,13 +27,22 @@ CHECK_CORNERS = SS FF
 mode_sdc = constraints/$(1).sdc
 open_gates_shift = test_mode scan_en
 CLOCK_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_$(mode)_$(corner).tsv))
+CHECK_SPEF = $(CHECKS)/$(DESIGN).spef
+
+# One extraction of the final layout, which the kit's single rule set gives every corner
+$(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl
+	@mkdir -p $(@D)
+	@echo "clock-check: extraction, log in $(CHECKS)/extract.log"
+	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$@.new EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	  $(CHECK_STA) scripts/extract.tcl > $(CHECKS)/extract.log 2>&1 || { tail -n 5 $(CHECKS)/extract.log; exit 1; }
+	@mv $@.new $@
 
 define clock_report
-$(CHECKS)/clock_$(1)_$(2).tsv: $(FINAL_DEF) $(call mode_sdc,$(1)) scripts/clock_tree.tcl
+$(CHECKS)/clock_$(1)_$(2).tsv: $(FINAL_DEF) $(CHECK_SPEF) $(call mode_sdc,$(1)) scripts/clock_tree.tcl
 	@mkdir -p $$(@D)
 	@echo "clock-check: $(1) $(2), log in $(CHECKS)/clock_$(1)_$(2).log"
-	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_LIBS="$(LIBS_$(2))" CHECK_SDC=$(call mode_sdc,$(1)) CHECK_MODE=$(1) \
-	  CHECK_CORNER=$(2) CHECK_OPEN_GATES="$(open_gates_$(1))" CHECK_REPORT=$$@.new EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIBS="$(LIBS_$(2))" CHECK_SDC=$(call mode_sdc,$(1)) \
+	  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OPEN_GATES="$(open_gates_$(1))" CHECK_REPORT=$$@.new \
 	  $(CHECK_STA) scripts/clock_tree.tcl > $(CHECKS)/clock_$(1)_$(2).log 2>&1 \
 	  || { tail -n 5 $(CHECKS)/clock_$(1)_$(2).log; exit 1; }
 	@mv $$@.new $$@
@@ -69,10 +78,10 @@ reset-x: $(FINAL_NETLIST)
 # Each check once on a bad input of tests/cases, where it must fail
 own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test
 
-clock-check-test: $(FINAL_DEF)
+clock-check-test: $(FINAL_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECKS)/bad
-	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_LIBS="$(LIBS_SS)" CHECK_SDC=tests/cases/clock_slew_tight.sdc CHECK_MODE=func \
-	  CHECK_CORNER=SS CHECK_REPORT=$(CHECKS)/bad/clock_slew_tight.tsv EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIBS="$(LIBS_SS)" CHECK_SDC=tests/cases/clock_slew_tight.sdc \
+	  CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(CHECKS)/bad/clock_slew_tight.tsv \
 	  $(CHECK_STA) scripts/clock_tree.tcl > $(CHECKS)/bad/clock_slew_tight.log 2>&1
 	! python3 scripts/clock_check.py --targets $(OWN_TARGETS) --clock clk --clock ring_clk \
 	  $(CHECKS)/bad/clock_slew_tight.tsv > $(CHECKS)/bad/clock_slew_tight.txt

@@ -11,8 +11,8 @@ set layout [need CHECK_LAYOUT]
 set report_file [need CHECK_REPORT]
 set mode [need CHECK_MODE]
 set corner [need CHECK_CORNER]
-set rules [need EXTRACTION_RULES]
-foreach file [concat $layout $rules [need CHECK_SDC] [need CHECK_LIBS]] {
+set spef [need CHECK_SPEF]
+foreach file [concat $layout $spef [need CHECK_SDC] [need CHECK_LIBS]] {
   if {![file readable $file]} {
     error "clock_tree: cannot read $file"
   }
@@ -31,6 +31,9 @@ if {[file extension $layout] eq ".odb"} {
   }
   read_def $layout
 }
+
+# Parasitics of scripts/extract.tcl, read ahead of the constraints as sign-off reads them
+read_spef $spef
 
 # Constraints, with the clock-path slew limits that they set kept aside
 set ::clock_slew_limits {}
@@ -64,10 +67,6 @@ if {[info exists ::env(CHECK_OPEN_GATES)]} {
     unset_case_analysis [get_ports $port]
   }
 }
-
-# Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
 
 # Clock network of each clock, from its source through buffers, inverters and gates
 proc clock_network {clock} {
