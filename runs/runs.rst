@@ -49,3 +49,13 @@ this folder.
      - 1,759
      - 2,993 hold buffers added
      - \-
+   * - ``r1`` first clean route
+     - f367056, 36 tags
+     - detailed route, fill, GDS; sign-off slack, electrical, routing, placement
+     - +29.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1,602 tracks on 1,590 edges at global route, all with free tracks
+     - 0
+     - 90,356 standard cells, 4,453 of them hold cells
+     - 13,366 cells, 54.1% of free area
