@@ -1,7 +1,8 @@
 # Options of the layout tool's own for the clock tree and routing stages (flow/cts.tcl reads
 # CTS_ARGS). The tree builder spends skew on timing unless -max_skew bounds it; -max_slew is the
-# slew it aims at on register clock pins, in ps.
-CTS_ARGS = -max_skew 30 -max_slew 60
+# slew it aims at on register clock pins, in ps. With -max_skew 30 the registers alone spread over
+# 51 ps once extracted, above the 50 ps target of the clock check.
+CTS_ARGS = -max_skew 20 -max_slew 60
 
 # The second hold repair, on the global routes, mends only the ends that miss (flow/route.tcl).
 ROUTE_HOLD_ARGS = -hold_missed_only
