@@ -85,7 +85,6 @@ proc leaf_buffers {source_net} {
 }
 
 set macro_buffers 0
-set macro_leaves {}
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   set source_net [$block findNet $net_name]
@@ -117,7 +116,6 @@ foreach entry $macro_clocks {
     [$buffer getFirstOutput] connect $output
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    lappend macro_leaves $buffer $nearest
     incr macro_buffers
   }
   $iterm connect [[$buffer getFirstOutput] getNet]
@@ -127,43 +125,6 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 puts "cts: $macro_buffers macro clock buffers"
-
-# Macro clock buffer sizes
-#
-# With one size for all, the staging banks were clocked 5 ps after the latest register and set
-# the skew alone, while the other banks fell inside the registers' spread. Each buffer takes the
-# size from CTS_MACRO_BUFFERS that brings its macro closest to the mean arrival at the registers
-# of its leaf. Sizes only grow from the first, so the slew at the macro pins can only improve.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach {buffer leaf} $macro_leaves {
-  set total 0.0
-  set count 0
-  foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
-      set total [expr {$total + [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-      incr count
-    }
-  }
-  set target [expr {$total / $count}]
-  set sinks [get_pins -of_objects [get_nets [[[$buffer getFirstOutput] getNet] getName]] -filter "direction == input"]
-
-  set best ""
-  foreach cell $::env(CTS_MACRO_BUFFERS) {
-    replace_cell [$buffer getName] $cell
-    set arrival [get_property [lindex $sinks 0] arrival_max_rise]
-    set miss [expr {abs($arrival - $target)}]
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $cell $miss $arrival]
-    }
-  }
-  lassign $best cell miss arrival
-  replace_cell [$buffer getName] $cell
-  puts [format "cts: %s %s, macro at %.1f ps, registers of %s at %.1f ps" [$buffer getName] $cell \
-    $arrival [$leaf getName] $target]
-}
-detailed_placement
 
 # Scan enable tree, and slew and load repair
 #

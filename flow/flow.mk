@@ -81,7 +81,7 @@ $(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha256
 	$(call stage_run,cts)
 
 $(eval $(call stage_hash,route,flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/$(DESIGN).def $(FUNC_SDC), \
-  $(COMMON_VARS) LIBS_FF FUNC_SDC PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER CTS_SETUP_MARGIN \
+  $(COMMON_VARS) LIBS_FF FUNC_SDC PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER CTS_SETUP_MARGIN CTS_MACRO_BUFFERS \
   ROUTE_HOLD_ARGS $(filter ROUTE_%,$(.VARIABLES))))
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha256
 	$(call stage_run,route)

@@ -23,14 +23,12 @@ buffer_ports
 set port_buffers {}
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend port_buffers [$inst getName]
-    }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend port_buffers [$inst getName]
   }
 }
 set_dont_touch [get_cells $port_buffers]

@@ -58,6 +58,52 @@ unset_case_analysis $scan_enable
 # Only what misses is repaired again. The repair otherwise pads ends that already meet hold, about
 # 3,000 buffers on the new estimates; ROUTE_HOLD_ARGS has the tool's own option against that.
 repair_timing -hold -hold_margin 0 {*}$::env(ROUTE_HOLD_ARGS)
+
+# Macro clock buffer sizes
+#
+# On placement estimates the macros meet the registers of their leaves, but the routed wire up
+# the channel to a macro's buffer is slower, and the staging banks came out 5 ps after the latest
+# register. Each buffer takes the size from CTS_MACRO_BUFFERS that brings its macro closest to
+# the mean arrival at the registers of its sibling leaves. Sizes only grow from the tree's own,
+# so the slew at the macro pins does not get worse.
+estimate_parasitics -global_routing
+foreach buffer [get_cells *_clock_buffer] {
+  set parent [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set macro_pin [lindex [get_pins -of_objects $output -filter "direction == input"] 0]
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects $parent -filter "direction == input"] {
+    set leaf [get_cells -of_objects $pin]
+    if {$leaf eq $buffer || ![get_property $leaf is_buffer]} {
+      continue
+    }
+    set leaf_net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+    foreach sink [get_pins -of_objects $leaf_net -filter "direction == input"] {
+      if {[get_property $sink is_register_clock]} {
+        set total [expr {$total + [get_property $sink arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set target [expr {$total / $count}]
+
+  set best ""
+  foreach cell $::env(CTS_MACRO_BUFFERS) {
+    replace_cell $buffer $cell
+    set miss [expr {abs([get_property $macro_pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $cell $miss]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+  puts [format "route: %s %s, macro at %.1f ps, registers of its leaves at %.1f ps" [get_full_name $buffer] \
+    [lindex $best 0] [get_property $macro_pin arrival_max_rise] $target]
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
