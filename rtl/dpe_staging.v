@@ -88,8 +88,8 @@ module dpe_staging (
   reg  [15:0]  read_end;
 
   reg  [2:0]   row_valid;
-  reg  [1:0]   write_row;
-  reg  [1:0]   read_row;
+  reg  [2:0]   write_row;
+  reg  [2:0]   read_row;
   reg  [1:0]   read_slot;
 
   wire [511:0] bank_rdata;
@@ -306,7 +306,7 @@ module dpe_staging (
 
       dpe_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (row_push & (write_row == row)),
+        .enable      (row_push & write_row[row]),
         .test_enable (test_enable),
         .gated_clk   (row_clk)
       );
@@ -327,30 +327,29 @@ module dpe_staging (
     end
   endgenerate
 
-  wire [511:0] head_row_data = row_data[512*read_row +: 512];
-  wire [1:0]   head_row_size = row_size[2*read_row +: 2];
+  // The row pointers are one-hot, so every select below is a plain AND-OR of the three rows
+  wire [511:0] head_row_data = ({512{read_row[0]}} & row_data[511:0]) | ({512{read_row[1]}} & row_data[1023:512]) | ({512{read_row[2]}} & row_data[1535:1024]);
+  wire [1:0]   head_row_size = ({2{read_row[0]}} & row_size[1:0]) | ({2{read_row[1]}} & row_size[3:2]) | ({2{read_row[2]}} & row_size[5:4]);
   wire         row_done = fifo_pop & (read_slot == head_row_size);
 
-  assign fifo_valid = row_valid[read_row];
+  assign fifo_valid = |(row_valid & read_row);
   assign fifo_descriptor = head_row_data[128*read_slot +: 128];
-  assign fifo_queue = row_queue[9*read_row +: 9];
-  assign fifo_end = row_end[16*read_row +: 16];
-  assign fifo_last = row_final[read_row] & (read_slot == head_row_size);
+  assign fifo_queue = ({9{read_row[0]}} & row_queue[8:0]) | ({9{read_row[1]}} & row_queue[17:9]) | ({9{read_row[2]}} & row_queue[26:18]);
+  assign fifo_end = ({16{read_row[0]}} & row_end[15:0]) | ({16{read_row[1]}} & row_end[31:16]) | ({16{read_row[2]}} & row_end[47:32]);
+  assign fifo_last = |(row_final & read_row) & (read_slot == head_row_size);
 
   always @(posedge clk) begin
     if (rst) begin
       row_valid <= 3'b000;
-      write_row <= 2'd0;
-      read_row <= 2'd0;
+      write_row <= 3'b001;
+      read_row <= 3'b001;
       read_slot <= 2'd0;
     end else begin
-      if (row_push) begin
-        row_valid[write_row] <= 1'b1;
-        write_row <= (write_row == 2'd2) ? 2'd0 : write_row + 2'd1;
-      end
+      row_valid <= (row_valid | (row_push ? write_row : 3'b000)) & ~(row_done ? read_row : 3'b000);
+      if (row_push)
+        write_row <= {write_row[1:0], write_row[2]};
       if (row_done) begin
-        row_valid[read_row] <= 1'b0;
-        read_row <= (read_row == 2'd2) ? 2'd0 : read_row + 2'd1;
+        read_row <= {read_row[1:0], read_row[2]};
         read_slot <= 2'd0;
       end else if (fifo_pop) begin
         read_slot <= read_slot + 2'd1;
