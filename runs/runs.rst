@@ -59,3 +59,13 @@ this folder.
      - 0
      - 90,356 standard cells, 4,453 of them hold cells
      - 13,366 cells, 54.1% of free area
+   * - ``r2`` first whole sign-off
+     - 86fa63b, 36 tags
+     - GDS; whole sign-off, stopped before its timing group reported
+     - +39.2 (sign-off)
+     - 0
+     - -7.6 (sign-off, input ports)
+     - \-
+     - 0 (sign-off routing check)
+     - \-
+     - \-
