@@ -45,7 +45,7 @@ The three failures and what followed:
   a write of the consumed-index queue at a position set by its pointer came out as
   a shift by a negative amount and lost updates. The entries are now written at
   constant positions (commit 2942a09). The landing checks then drew 30 mutants and
-  caught 20, which is below the bar and stays open in ``tb/pending``.
+  caught 20, which is below the bar and stays open in ``signoff/pending``.
 
 The run was stopped at the end of the working session before its timing group
 (clocks, sdc, constrained, exceptions) and the goals had reported, so those have
