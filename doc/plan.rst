@@ -645,36 +645,41 @@ The figures below are the first estimate. The first synthesis replaces them.
 The arms are 90 um wide. A 256x128 macro is 84 um tall, so it sits flush with an
 edge.
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline, first estimate and as built
    :header-rows: 1
 
    * - Quantity
      - First estimate
-     - Measured
+     - As built (run)
    * - Cell area after repair
      - 7,500 um\ :sup:`2`
-     - not yet measured
+     - 13,366 um\ :sup:`2` (r1)
    * - Die (width x height)
      - 270 x 180 um
-     - not yet measured
+     - 310.28 x 206.82 um (r2)
    * - Notch (northeast)
      - 135 x 90 um
-     - not yet measured
+     - 155.14 x 103.41 um (r2)
    * - Bounding box area
      - 48,600 um\ :sup:`2`
-     - not yet measured
+     - 64,173 um\ :sup:`2` (r2)
    * - L area
      - 36,450 um\ :sup:`2`
-     - not yet measured
+     - 48,130 um\ :sup:`2` (r2)
    * - Utilization of the free area
      - 53.8%
-     - not yet measured
+     - 54.1% (r1)
    * - ``TRACKER_DEPTH``
      - 40
-     - not yet set
+     - 36
    * - RTL freeze commit
      - none
      - not yet frozen
+
+The floorplan script derives the outline from the synthesized area each time, so
+these figures move with the RTL until it is frozen. The cell area is 1.8 times the
+first estimate, because the netlist has 74,000 cells against the planned 50,000
+(the run records give the cause).
 
 Regions
 ~~~~~~~
