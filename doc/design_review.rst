@@ -5,8 +5,8 @@ The plan was reviewed twice against its requirements by reviewers who had no par
 in it, each time by working concrete cases through it, and the protocol models
 then found further faults. Every fault shown with a failing case is listed below
 with its fix. The fixes are in the plan and the interface specification. The
-protocol models pass with every fix in place. No bench run has been made yet, so
-each bench test is marked planned.
+protocol models pass with every fix in place, and every bench run named below
+passes on commit 3685356. A check still marked planned has not been run in full.
 
 First review
 ------------
@@ -27,7 +27,7 @@ First review
      - Serious
      - A head-block beat is also written into the output FIFO when it has room.
        The bound runs from the first beat of a completion.
-     - +test=workload (planned), bound checked on every read whose block is at
+     - +test=workload, bound checked on every read whose block is at
        the head of staging with no backlog
    * - R2
      - A queue's read of the last 16 descriptors of page P is in flight after its
@@ -37,7 +37,7 @@ First review
      - Serious
      - A queue is affected when one of its windows, in-flight reads or staged
        blocks matches.
-     - Message model, +test=inval (planned)
+     - Message model, +test=inval
    * - R3
      - A block is half delivered when an invalidation hits its queue. The consumed
        index is written once a block, so the rewind repeats the delivered
@@ -46,7 +46,7 @@ First review
      - Serious
      - Staging reads stop at a block boundary, a started block is delivered
        whole, and the output path drains before the walk.
-     - Pipeline model, +test=inval (planned)
+     - Pipeline model, +test=inval
    * - R4
      - A page-aligned ring of 600 descriptors spans three pages, so page 2 is
        followed by page 0 in the same parity slot. A base at page offset 0xF80
@@ -54,7 +54,7 @@ First review
      - Serious
      - A slot bit per queue flips at each page advance, each window holds its
        page number, and reads are cut at the page end and the ring end.
-     - +test=rings (planned), sizes 600 and 1,000 and a base at 0xF80
+     - +test=rings, sizes 600 and 1,000 and a base at 0xF80
    * - R5
      - A core reset with 32 reads in flight ends, walk included, about 270
        cycles later, well inside the read latency. New reads reuse the tags and
@@ -64,7 +64,7 @@ First review
      - The link's reset is asserted together with ``rst_n``. A beat or
        translation completion whose tag is not outstanding is dropped and
        counted.
-     - +test=resets (planned), with a beat for a tag that is not outstanding
+     - +test=resets, with a beat for a tag that is not outstanding
    * - R6
      - A read ends with an error beat and no data. Its tag and block were freed
        only by a good last beat, so every queue waited behind it in staging and
@@ -74,7 +74,7 @@ First review
      - The errored read retires its tag, its block is skipped and its queue
        stops until it is programmed again. A failed buffer translation leaves as
        a descriptor with a fault code.
-     - +test=errors (planned), alone and under an invalidation
+     - +test=errors, alone and under an invalidation
    * - R7
      - A ready flop with synchronous reset is still high in the first cycle of
        reset, so an Invalidate Request taken then is wiped and never completed.
@@ -84,7 +84,7 @@ First review
      - Each ready, the bridge's included, is ANDed with the inverse of the
        synchronized reset and of the walk. Both resets last at least 16
        ``ring_clk`` cycles (64 ``clk`` cycles).
-     - +test=resets, +test=reset_min (planned)
+     - +test=resets, +test=reset_min
    * - R8
      - At full rate the sink drops ``desc_ready`` for one cycle. A registered
        ready arrives a cycle late, so the output register loses or repeats a
@@ -93,14 +93,14 @@ First review
      - Serious
      - Each outbound port has a two-entry output slice whose load enable is
        driven by the incoming ready.
-     - +test=backpressure (planned), and the port paths in placed timing
+     - +test=backpressure, and the port paths in placed timing
    * - R9
      - The tag loop is about 510 cycles against 32 x 16 = 512. A 16-byte-aligned
        base splits one read a page, which gives 0.945 descriptors a cycle, and a
        1,000-entry ring splits one read a lap.
      - Serious
      - ``TRACKER_DEPTH`` is 36 to 48. 36 tags carry 542 descriptors.
-     - +test=workload (planned)
+     - +test=workload
    * - R10
      - A cold queue gets one doorbell for 64 descriptors. Its window misses and
        a translation is requested, but only a read issue set the queue pending
@@ -108,7 +108,7 @@ First review
      - Serious
      - The window fill sets the queue pending when descriptors remain, with one
        outstanding request per window.
-     - Pipeline model deadlock check, +test=cold (planned)
+     - Pipeline model deadlock check, +test=cold
    * - R11
      - Picks in three consecutive cycles meet a fetch-index write in the same
        context bank, and the plan gave no rule for it.
@@ -121,14 +121,14 @@ First review
      - Minor
      - The written lane is merged into the read data, in our own model of the
        register file too.
-     - +test=neighbours (planned)
+     - +test=neighbours
    * - R13
      - A tag released at its last beat is reused within 4 cycles while its block
        still waits in staging, so the consumed-index update reads the new read's
        queue.
      - Minor
      - A 64-entry block table in staging holds each block's queue and index.
-     - +test=workload scoreboard (planned)
+     - +test=workload scoreboard
    * - R14
      - Six 12 um pin channels take about 6,000 um\ :sup:`2` against 4,000
        planned for halos and channels together.
@@ -151,7 +151,7 @@ First review
        read.
      - Minor
      - A separate posted port (``invc_``).
-     - +test=backpressure (planned), ``req_ready`` held low while an
+     - +test=backpressure, ``req_ready`` held low while an
        invalidation completes
    * - R17
      - A translation completion taken just before an Invalidate Request waits
@@ -160,7 +160,7 @@ First review
      - Minor
      - Translation completions already taken are written before the walk
        starts.
-     - Message model, +test=inval (planned)
+     - Message model, +test=inval
 
 Second review
 -------------
@@ -183,7 +183,7 @@ Second review
      - Serious
      - Picks without a tag and block are cancelled in the first step, with
        their context unchanged and their pending bits set again.
-     - +test=inval (planned), stalled sink with staging full
+     - +test=inval, stalled sink with staging full
      - Fixed
    * - S2
      - A queue stopped by an error is programmed with a new ring. Its old
@@ -194,7 +194,7 @@ Second review
      - Programming purges first. The pending bit is cleared, the queue's reads,
        blocks and translation requests are marked stale, its windows cleared and
        its shadow index reset, and then the new context is written and enabled.
-     - +test=program (planned)
+     - +test=program
      - Fixed
    * - S3
      - The host may have 32 Invalidate Requests outstanding. With an 8-entry
@@ -203,7 +203,7 @@ Second review
      - Serious
      - A 32-entry queue, one entry per ITag, and an advertised Invalidate Queue
        Depth of 32 (encoded as 0).
-     - +test=invq (planned), 32 outstanding with a stale read's completion
+     - +test=invq, 32 outstanding with a stale read's completion
        behind them
      - Fixed
    * - S4
@@ -213,7 +213,7 @@ Second review
      - Serious
      - ``cpl_ready`` is lowered one cycle in four while the output FIFO is short
        and complete blocks wait, which gives that cycle to a staging read.
-     - +test=bunched (planned), latencies spread from 368 to 500 cycles
+     - +test=bunched, latencies spread from 368 to 500 cycles
      - Fixed
    * - S5
      - The first step delivers descriptors whose buffers translate to page P.
@@ -222,7 +222,7 @@ Second review
      - Serious
      - A flush handshake (``desc_flush_valid``, ``desc_flush_ready``) with the
        packet engine after the cache walk. The completion leaves only after it.
-     - +test=inval (planned), ``desc_flush_ready`` held low
+     - +test=inval, ``desc_flush_ready`` held low
      - Fixed
    * - S6
      - A read on tag 5 returns in two split completions and its first beat
@@ -232,7 +232,7 @@ Second review
      - Serious
      - The tag is kept until ``cpl_last``, which the link raises on the
        completion that ends the read, early ones included.
-     - +test=errors (planned), error on the first beat and the rest 50 cycles
+     - +test=errors, error on the first beat and the rest 50 cycles
        later
      - Fixed
 
@@ -256,7 +256,7 @@ Protocol models
      - Once a read takes an error beat its queue stops, and every later read
        and staged block of the queue is discarded. Blocks ahead of it in ring
        order are still delivered.
-     - Message model, +test=errors (planned), errored read returned after a
+     - Message model, +test=errors, errored read returned after a
        later good one
    * - M2
      - A read's good beat 0 is delivered, then an error beat arrives, then an
@@ -267,7 +267,7 @@ Protocol models
      - The queue stops at the error beat and stays stopped whatever is marked
        stale. The walk neither rewinds nor wakes it, and a block cut short by an
        error does not count as started.
-     - Message model, +test=errors (planned), error beat between good beats
+     - Message model, +test=errors, error beat between good beats
        under an invalidation
    * - P1
      - Two doorbells for one queue arrive in consecutive cycles. The second sets
@@ -276,7 +276,7 @@ Protocol models
      - Serious
      - The pick skips every queue with a pick in cycles 4 to 6 or a fetch-index
        write waiting for its bank, and leaves its pending bit set.
-     - Pipeline model, +test=neighbours (planned), two doorbells for one queue
+     - Pipeline model, +test=neighbours, two doorbells for one queue
        in consecutive cycles
    * - P2
      - Staging is full and the sink stalled. A pick in cycle 6 waits for a block
@@ -285,7 +285,7 @@ Protocol models
      - Serious
      - A pick is made only while a tag and a block are free for it and for
        every pick already in cycles 4 to 6.
-     - Pipeline model, +test=backpressure (planned), sink stalled until staging
+     - Pipeline model, +test=backpressure, sink stalled until staging
        is full
    * - P3
      - As P2, with an Invalidate Request and no cancelling of picks. Staging
@@ -293,4 +293,4 @@ Protocol models
        step.
      - Serious
      - The cancel of S1, which stays as a second guard behind the P2 rule.
-     - Pipeline model, +test=inval (planned), as S1
+     - Pipeline model, +test=inval, as S1
