@@ -26,13 +26,21 @@ the result, in both modes at SS, TT and FF. Lines from its log:
    PASS  ir           2 of 2 items passed
    PASS  routing      5 of 5 items passed
    PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  goals        1 of 1 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for dpe: run once with --record, and commit it
+   SIGNOFF FAIL dpe (not signed off): 25 passed; failed: mutants, structure, slack, record
 
 Setup slack on ``clk`` at SS was +39.2 ps, and ``ring_clk`` had +1,381 ps. Paths
 that touch the SRAMs are estimates, because their timing views are typical only.
 Power and IR drop are estimates too, since the macros' power is the specification's
 figure per macro.
 
-The three failures and what followed:
+The run took 98 minutes on 6 cores. Its failures and what followed:
 
 * structure: ``ats_addr[11:0]`` is unread, because translations and Invalidate
   Requests name 4 KB pages. The configuration now allows those twelve bits with
@@ -47,7 +55,6 @@ The three failures and what followed:
   constant positions (commit 2942a09). The landing checks then drew 30 mutants and
   caught 20, which is below the bar and stays open in ``signoff/pending``.
 
-The run was stopped at the end of the working session before its timing group
-(clocks, sdc, constrained, exceptions) and the goals had reported, so those have
-no verdict from this run. Early sign-off, which CI runs, judges sdc, constrained
-and exceptions on every landing.
+* record: no run has been recorded in ``runs/signoff.csv`` yet, because the
+  figures were still moving. The next whole run on a frozen RTL is to be made with
+  ``--record``. This stays open in ``signoff/pending``.
