@@ -30,7 +30,7 @@ CLOCK_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),
 CHECK_SPEF = $(CHECKS)/$(DESIGN).spef
 
 # One extraction of the final layout, which the kit's single rule set gives every corner
-$(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl
+$(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/check_common.tcl
 	@mkdir -p $(@D)
 	@echo "clock-check: extraction, log in $(CHECKS)/extract.log"
 	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$@.new EXTRACTION_RULES=$(EXTRACTION_RULES) \
@@ -38,7 +38,7 @@ $(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl
 	@mv $@.new $@
 
 define clock_report
-$(CHECKS)/clock_$(1)_$(2).tsv: $(FINAL_DEF) $(CHECK_SPEF) $(call mode_sdc,$(1)) scripts/clock_tree.tcl
+$(CHECKS)/clock_$(1)_$(2).tsv: $(FINAL_DEF) $(CHECK_SPEF) $(call mode_sdc,$(1)) scripts/clock_tree.tcl scripts/check_common.tcl
 	@mkdir -p $$(@D)
 	@echo "clock-check: $(1) $(2), log in $(CHECKS)/clock_$(1)_$(2).log"
 	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIBS="$(LIBS_$(2))" CHECK_SDC=$(call mode_sdc,$(1)) \

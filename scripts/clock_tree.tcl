@@ -1,36 +1,19 @@
 # Clock tree figures of the final layout at one corner and mode, written for scripts/clock_check.py
 
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "clock_tree: $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set layout [need CHECK_LAYOUT]
 set report_file [need CHECK_REPORT]
 set mode [need CHECK_MODE]
 set corner [need CHECK_CORNER]
 set spef [need CHECK_SPEF]
-foreach file [concat $layout $spef [need CHECK_SDC] [need CHECK_LIBS]] {
-  if {![file readable $file]} {
-    error "clock_tree: cannot read $file"
-  }
-}
+need_readable [concat $layout $spef [need CHECK_SDC] [need CHECK_LIBS]]
 
 # Layout and libraries
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_lef [need TECH_LEF]
-  foreach lef [concat [need SC_LEFS] [need MACRO_LEFS]] {
-    read_lef $lef
-  }
-  read_def $layout
-}
+read_layout $layout
 
 # Parasitics of scripts/extract.tcl, read ahead of the constraints as sign-off reads them
 read_spef $spef

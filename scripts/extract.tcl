@@ -1,30 +1,13 @@
 # Parasitics of the final layout as SPEF, for the clock check
 
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "extract: $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set layout [need CHECK_LAYOUT]
 set rules [need EXTRACTION_RULES]
 set spef [need CHECK_SPEF]
-foreach file [concat $layout $rules] {
-  if {![file readable $file]} {
-    error "extract: cannot read $file"
-  }
-}
+need_readable [concat $layout $rules]
 
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_lef [need TECH_LEF]
-  foreach lef [concat [need SC_LEFS] [need MACRO_LEFS]] {
-    read_lef $lef
-  }
-  read_def $layout
-}
+read_layout $layout
 
 # The timer takes extracted wires only from a SPEF that is read back, as sign-off does. Left
 # in the extracting session, most wire capacitance is missing (4.7 fF on the clk root net
