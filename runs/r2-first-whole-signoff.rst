@@ -40,7 +40,19 @@ that touch the SRAMs are estimates, because their timing views are typical only.
 Power and IR drop are estimates too, since the macros' power is the specification's
 figure per macro.
 
-The run took 98 minutes on 6 cores. Its failures and what followed:
+The own clock check, measuring from a written SPEF since commit 5e14720, then
+read on the same layout:
+
+.. code-block:: text
+
+   mode corner    clock      sinks  ins min  ins max   skew
+   func SS        clk        18256    302.1    395.1   43.4
+   func FF        clk        18256    158.3    207.3   25.8
+   shift SS       clk        18256    302.1    395.1   43.4
+   func SS        ring_clk     285    248.2    293.4   13.2
+   clock_check: pass
+
+So the 55.4 ps of ``r1`` does not recur on this layout. The run took 98 minutes on 6 cores. Its failures and what followed:
 
 * structure: ``ats_addr[11:0]`` is unread, because translations and Invalidate
   Requests name 4 KB pages. The configuration now allows those twelve bits with
