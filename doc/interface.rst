@@ -33,7 +33,9 @@ Clocks and resets
        16 ``ring_clk`` cycles (64 ``clk`` cycles) and with both clocks running.
 
 Both resets are synchronized inside, so their assertion and release take effect
-two to three cycles of their own clock after the pin changes. The minimum length
+two to three cycles of their own clock after the pin changes. For a pin that
+changes between two rising edges, the second rising edge after the change is the
+first that sees it. From that edge on, a core reset holds every core ready low. The minimum length
 covers both synchronizers and one round trip of the register handshake between the
 domains.
 
@@ -121,8 +123,9 @@ Read and translation requests
      - The link takes the request in each cycle with ``req_valid`` and
        ``req_ready`` high.
 
-A read never crosses a 4 KB page, the end of the ring or the shadow index. Once
-offered, a request stays valid and unchanged until it is taken. A tag is not used
+A read never crosses a 4 KB page, the end of the ring or the shadow index, and it
+takes as many descriptors as it can: 16, or fewer only where one of those three
+comes first. Once offered, a request stays valid and unchanged until it is taken. A tag is not used
 again until its last completion beat has arrived. At most eight translation
 requests are outstanding.
 
@@ -246,6 +249,13 @@ Invalidation completions
      - The link takes the completion in each cycle with ``invc_valid`` and
        ``invc_ready`` high.
 
+A queue is affected by an Invalidate Request when one of its windows, one of its
+reads in flight or one of its staged blocks lies in the range. Every read in
+flight and every staged block of an affected queue is discarded, whatever page it
+came through, and the queue is rewound to its consumed index. A queue that is not
+affected keeps its reads and blocks and is not rewound, so it reads no ring
+position a second time.
+
 Invalidate Requests are processed one at a time in arrival order, and their
 completions leave in that order on this posted port, which never waits for
 ``req_ready``. When a completion leaves:
@@ -326,6 +336,29 @@ engine that keeps no translated address can tie ``desc_flush_ready`` high.
 Each queue's descriptors leave in ring order, without gaps or repeats, except
 after a rewind, which repeats descriptors that were fetched and discarded but never
 delivered. Descriptors of different queues may interleave in any order.
+
+Buffer translations
+~~~~~~~~~~~~~~~~~~~
+
+Buffer pages are translated through a cache of 1,024 translations, four ways of
+256 sets, where IOVA bits ``[19:12]`` choose the set. Descriptors are translated in
+the order they leave. A descriptor whose buffer page the cache holds raises no
+Translation Request. On a miss the engine sends one Translation Request and the
+descriptor, with every descriptor behind it, waits for the completion. The
+following rules fix which translations the cache holds:
+
+* A translation with R or W set is written into the cache. A failed one (R and W
+  both zero) serves its descriptor only.
+* A translation goes into the lowest-numbered invalid way of its set. When all
+  four ways are valid it replaces the way named by a replacement counter, which
+  is 0 after reset and steps by one, modulo 4, at every translation written into
+  any set.
+* A core reset clears the cache. An Invalidate Request clears the entries in its
+  range and leaves the counter alone.
+
+For example, after reset the pages ``0x10``, ``0x110``, ``0x210``, ``0x310`` and
+``0x410`` (all in set ``0x10``) fill ways 0 to 3 and then replace way 0, so page
+``0x10`` misses again while the other four hit.
 
 Register ring
 -------------
@@ -502,4 +535,7 @@ Test
      - out
      - Chain outputs.
 
-In functional operation ``test_mode`` and ``scan_en`` are 0.
+In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode``
+at 1 and ``scan_en`` at 0 the engine runs as in functional operation, except that
+each reset pin acts at the next rising edge of its clock, without the
+synchronizer's delay, and releases the same way.
