@@ -138,12 +138,16 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 model:
 	bash model/run.sh
 
-# sign-off of the final layout, then the project's own checks
+# sign-off of the final layout, then the project's own checks, which run whatever the verdict
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_DIR := build/signoff
+SIGNOFF_ARGS ?=
 
 signoff: final
-	signoff run signoff/dpe.toml --out $(SIGNOFF_DIR) -j $(THREADS)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/dpe.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks BENCH_LOGS=$(SIGNOFF_DIR)/bench || status=1; \
+	exit $$status
 
 # specification lock and design description
 lock:

@@ -16,10 +16,10 @@ SRAM_MODELS = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.
 RESET_MIN_NS = 64
 RESET_RUN_NS = 400
 
-.PHONY: own-checks own-checks-test clock-check vt-share scan-shift reset-x \
-  clock-check-test vt-share-test scan-shift-test reset-x-test
+.PHONY: own-checks own-checks-test clock-check vt-share scan-shift reset-x latency floorplan-final \
+  clock-check-test vt-share-test scan-shift-test reset-x-test latency-test
 
-own-checks: clock-check vt-share scan-shift reset-x
+own-checks: clock-check vt-share scan-shift reset-x latency floorplan-final
 
 # Clock trees, one session for each mode and corner
 CHECK_MODES = func shift
@@ -56,6 +56,15 @@ clock-check: $(CLOCK_REPORTS) scripts/clock_check.py $(OWN_TARGETS)
 vt-share: $(FINAL_DEF)
 	python3 scripts/vt_share.py --def $(FINAL_DEF) --lef $(SC_LEFS) $(MACRO_LEFS) --targets $(OWN_TARGETS)
 
+# Latency bounds from the testbench runs of the last sign-off
+BENCH_LOGS ?= build/signoff/bench
+latency: scripts/latency_check.py $(OWN_TARGETS)
+	python3 scripts/latency_check.py --targets $(OWN_TARGETS) $(BENCH_LOGS)
+
+# Utilization against the free area, keep-outs, pins, layers and chains of the final layout
+floorplan-final: $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
+
 # Scan shift through every chain of the final netlist
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --top $(DESIGN) --platform $(PLATFORM_DIR) \
@@ -76,7 +85,7 @@ reset-x: $(FINAL_NETLIST)
 	[ "$$(tail -n 1 $(CHECKS)/reset_x/sim.log)" = "RESET X PASS" ]
 
 # Each check once on a bad input of tests/cases, where it must fail
-own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test
+own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test latency-test
 
 clock-check-test: $(FINAL_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECKS)/bad
@@ -105,6 +114,10 @@ scan-shift-test:
 	grep -q '^chain 1: 3 flops, not inverting, 19 bits compared, [1-9][0-9]* wrong' $(CHECKS)/bad/scan_shift/sim.log
 	@echo "scan-shift-test: the check failed, as it must"
 
+latency-test:
+	! python3 scripts/latency_check.py --targets $(OWN_TARGETS) tests/cases/latency_over.log
+	@echo "latency-test: the check failed, as it must"
+
 reset-x-test:
 	python3 scripts/reset_x.py --netlist tests/cases/reset_valid_unreset.v --top reset_valid_unreset \
 	  --platform $(PLATFORM_DIR) --clock clk=1.0 --clock ring_clk=4.0 --reset rst_n --reset ring_rst_n \
@@ -112,4 +125,8 @@ reset-x-test:
 	! $(CHECK_SIM) reset_x_tb -f $(CHECKS)/bad/reset_x/files.f > $(CHECKS)/bad/reset_x/sim.log 2>&1
 	tail -n 4 $(CHECKS)/bad/reset_x/sim.log
 	grep -q 'out_valid is x' $(CHECKS)/bad/reset_x/sim.log
-	@echo "reset-x-test: the check failed, as it must"
+	@echo "latency-test:
+	! python3 scripts/latency_check.py --targets $(OWN_TARGETS) tests/cases/latency_over.log
+	@echo "latency-test: the check failed, as it must"
+
+reset-x-test: the check failed, as it must"
