@@ -36,11 +36,19 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Budgets count from the mean clock arrival at the registers, once the tree is built.
 source /opt/signoff/sdc.tcl
 
+# The layout flow sets PORT_HOLD_MARGIN for its hold repair. The mean arrival that the budgets
+# count from moves by about 8 ps between global-route estimates and extracted wires, and an input
+# port path has no launch register on the tree to move with it.
+set ::port_hold_margin 0
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
+
 proc port_budget {clock budget inputs outputs} {
   set outside [at_mean_arrival $clock]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $budget [get_ports $inputs]
-    set_input_delay {*}$outside -min 0 [get_ports $inputs]
+    set_input_delay {*}$outside -min [expr {-$::port_hold_margin}] [get_ports $inputs]
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $budget [get_ports $outputs]

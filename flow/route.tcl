@@ -21,8 +21,10 @@ foreach lib $::env(LIBS_FF) {
 read_db $::env(BUILD)/cts/$::env(DESIGN).odb
 
 # Hold is repaired with scan_en free, so that the shift paths are timed too, and setup with
-# scan_en held at 0, as sign-off's functional mode times it.
+# scan_en held at 0, as sign-off's functional mode times it. Input ports get the extra hold
+# margin that the functional constraints describe.
 set ::clock_tree_built 1
+set ::env(PORT_HOLD_MARGIN) $::env(ROUTE_PORT_HOLD_MARGIN)
 read_constraints 1
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
 set_propagated_clock [all_clocks]

@@ -58,6 +58,9 @@ CTS_SETUP_MARGIN = 0
 
 # routing
 ROUTE_HOLD_MARGIN = 5
+# Extra hold margin at input ports, in ps: run r2 missed by 7.6 ps at the completion port
+# register where global-route estimates gave +0.4 ps.
+ROUTE_PORT_HOLD_MARGIN = 12
 ROUTE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 ROUTE_THREADS = $(FLOW_THREADS)
