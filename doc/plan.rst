@@ -674,12 +674,18 @@ edge.
      - 36
    * - RTL freeze commit
      - none
-     - not yet frozen
+     - 3685356
 
-The floorplan script derives the outline from the synthesized area each time, so
-these figures move with the RTL until it is frozen. The cell area is 1.8 times the
-first estimate, because the netlist has 74,000 cells against the planned 50,000
-(the run records give the cause).
+Until the freeze the floorplan script derived the outline from the synthesized
+area on each run. The RTL was frozen at commit 3685356, the last change that a run
+called for (one-hot row pointers in the staging output queue, needed for the
+equivalence proof). The outline was fixed with it: ``FP_DIE_ROWS`` in the flow
+settings holds the die at 383 rows, and the sign-off configuration bounds
+``die_area_um2`` by the frozen box. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the run record that
+follows it names the reason. The cell area is 1.8 times the first estimate,
+because the netlist has 74,000 cells against the planned 50,000 (the run
+records give the cause).
 
 Regions
 ~~~~~~~

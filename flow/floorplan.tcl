@@ -197,19 +197,25 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $w * $h}]
   }
 }
-set guess [expr {sqrt(($free_target + 1.3 * $macro_area) / (0.75 * $aspect))}]
-set rows [expr {int(ceil($guess / $row_pitch))}]
 proc die_of {rows} {
   global row_pitch site_pitch aspect
   set height [expr {$rows * $row_pitch}]
   set width [expr {round($aspect * $height / $site_pitch) * $site_pitch}]
   list $width $height
 }
-while {[free_area_of {*}[die_of $rows]] < $free_target} {
-  incr rows
-}
-while {[free_area_of {*}[die_of [expr {$rows - 1}]]] >= $free_target} {
-  incr rows -1
+
+# Since RTL freeze the outline is fixed by FP_DIE_ROWS and no longer follows the netlist.
+if {$::env(FP_DIE_ROWS) ne ""} {
+  set rows $::env(FP_DIE_ROWS)
+} else {
+  set guess [expr {sqrt(($free_target + 1.3 * $macro_area) / (0.75 * $aspect))}]
+  set rows [expr {int(ceil($guess / $row_pitch))}]
+  while {[free_area_of {*}[die_of $rows]] < $free_target} {
+    incr rows
+  }
+  while {[free_area_of {*}[die_of [expr {$rows - 1}]]] >= $free_target} {
+    incr rows -1
+  }
 }
 lassign [die_of $rows] die_width die_height
 set free_area [free_area_of $die_width $die_height]

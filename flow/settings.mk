@@ -8,6 +8,9 @@ FLOW_THREADS = $(if $(THREADS),$(THREADS),8)
 
 # floorplan
 FP_UTILIZATION = 54
+# The outline, fixed at RTL freeze (3685356): 383 rows of 0.54 um give a die of
+# 310.28 x 206.82 um. Left empty, the floorplan sizes the die for FP_UTILIZATION.
+FP_DIE_ROWS = 383
 FP_ASPECT = 1.5
 FP_CORE_MARGIN = 1.08
 FP_MACRO_HALO = 2.0

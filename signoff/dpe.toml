@@ -75,3 +75,8 @@ reason = "response words held from the core cycle that raises acknowledge until 
 what = "unread_input"
 names = ["ats_addr[0]", "ats_addr[1]", "ats_addr[2]", "ats_addr[3]", "ats_addr[4]", "ats_addr[5]", "ats_addr[6]", "ats_addr[7]", "ats_addr[8]", "ats_addr[9]", "ats_addr[10]", "ats_addr[11]"]
 reason = "translations and Invalidate Requests name 4 KB pages, so the interface defines only ats_addr[63:12]; the byte offset bits are part of the link's message format and carry nothing"
+
+# The outline fixed at RTL freeze (3685356): 310.28 x 206.82 um, 64,173 um2 in sign-off's figure
+[[goal]]
+figure = "die_area_um2"
+max = 64200
