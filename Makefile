@@ -154,7 +154,8 @@ lock:
 	signoff run signoff/dpe.toml --only lock,design --out build/signoff_lock -j $(THREADS)
 
 # landing checks
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# coverage joined at RTL freeze (3685356)
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-setup:
 	@echo "$(TOOL_VERSIONS)"
