@@ -69,3 +69,13 @@ this folder.
      - 0 (sign-off routing check)
      - \-
      - \-
+   * - ``r3`` sign-off from a clean checkout
+     - 3685356 (frozen), flow of 3acdf46
+     - GDS; whole sign-off, 27 checks passed, own checks passed
+     - +11.8 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 415 edges over adjusted capacity by 436 tracks, all with free tracks
+     - 0 (sign-off routing check)
+     - 91,852 standard cells
+     - 13,637 cells, 54.1% of free area
