@@ -125,8 +125,4 @@ reset-x-test:
 	! $(CHECK_SIM) reset_x_tb -f $(CHECKS)/bad/reset_x/files.f > $(CHECKS)/bad/reset_x/sim.log 2>&1
 	tail -n 4 $(CHECKS)/bad/reset_x/sim.log
 	grep -q 'out_valid is x' $(CHECKS)/bad/reset_x/sim.log
-	@echo "latency-test:
-	! python3 scripts/latency_check.py --targets $(OWN_TARGETS) tests/cases/latency_over.log
-	@echo "latency-test: the check failed, as it must"
-
-reset-x-test: the check failed, as it must"
+	@echo "reset-x-test: the check failed, as it must"
