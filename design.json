@@ -68,17 +68,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cold",
+      "+test=cold,cache",
       "+test=rings",
-      "+test=neighbours",
+      "+test=neighbours,sweep",
       "+test=bunched",
-      "+test=inval",
+      "+test=inval,unaffected",
       "+test=invq",
       "+test=errors",
       "+test=backpressure",
-      "+test=program",
-      "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=program,held_program",
+      "+test=resets,reset_edge",
+      "+test=reset_min,scan_mode +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",
