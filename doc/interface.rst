@@ -536,6 +536,9 @@ Test
      - Chain outputs.
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode``
-at 1 and ``scan_en`` at 0 the engine runs as in functional operation, except that
-each reset pin acts at the next rising edge of its clock, without the
-synchronizer's delay, and releases the same way.
+at 1 every clock gate is open, so the registers behind the gates (the completion
+port register, staging output queue, tracker and invalidation-queue entries,
+output slice and pending words) load in every cycle, and fetch and delivery are
+not defined. Each reset pin then acts at the next rising edge of its clock,
+without the synchronizer's delay, and releases the same way. The register ring,
+register accesses and queue programming work as in functional operation.
