@@ -114,6 +114,47 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
+# ECO revision
+#
+# A script on the routed base database writes a final stage of its own, hashed on the base
+# database, the script and the constraints of both revisions.
+ECO_FINAL = $(ECO_BUILD)/final
+export $(filter ECO_%,$(.VARIABLES))
+
+.PHONY: eco
+eco: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).png
+
+# Input hash of a stage outside $(BUILD): $(1) folder, $(2) files, $(3) variable names, $(4) name
+define folder_hash
+$(1)/$(4).sha256: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(sort $(3)),'$(v)=$($(v))'); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(4): inputs changed"; fi
+endef
+
+$(eval $(call folder_hash,$(ECO_FINAL),flow/eco.tcl $(FLOW_SCRIPTS) $(ECO_BASE) $(ECO_SDC) $(FUNC_SDC), \
+  $(filter-out FLOW_THREADS,$(COMMON_VARS)) LIBS_FF EXTRACTION_RULES PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER FP_CORE_MARGIN \
+  $(filter-out ROUTE_THREADS,$(filter ROUTE_% ECO_%,$(.VARIABLES))),inputs))
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_FINAL)/inputs.sha256
+	@echo "eco: running, log in $(@D)/eco.log"
+	@start=$$(date +%s); status=0; \
+	$(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || status=$$?; \
+	echo "eco: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(@D)/eco.log; \
+	exit $$status
+
+$(eval $(call folder_hash,$(ECO_FINAL),flow/gds_merge.py $(ECO_FINAL)/$(DESIGN).def, \
+  TECH_LEF SC_LEFS MACRO_LEFS SC_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH PYTHON_EXE,gds))
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/gds.sha256
+	@echo "eco: GDS, log in $(@D)/gds.log"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_FINAL)/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+$(eval $(call folder_hash,$(ECO_FINAL),flow/picture.tcl $(ECO_FINAL)/$(DESIGN).def, TECH_LEF SC_LEFS MACRO_LEFS,picture))
+$(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_FINAL)/$(DESIGN).def) PICTURE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
 # Settings as the flow sees them, for the checks
 print-settings:
 	@$(foreach v,DESIGN BUILD TECH_LEF SC_LEFS MACRO_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \

@@ -68,3 +68,16 @@ ROUTE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
 ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 ROUTE_THREADS = $(FLOW_THREADS)
 ROUTE_FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ECO
+# The revision starts from the routed base and writes its own final stage.
+ECO_BUILD = $(BUILD)_eco
+ECO_BASE = $(BUILD)/final/$(DESIGN).odb
+ECO_SDC = constraints/func_eco.sdc
+ECO_PORTS = desc_valid desc_ready desc_flush_* desc_data*
+ECO_PIN_TRACKS = 2
+ECO_PIN_CORNER_CLEARANCE = 2.0
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 0
+# Pinned apart from THREADS, so that make rebuilds the signed-off ECO layout at any thread count
+ECO_THREADS = 4

@@ -1,0 +1,253 @@
+# ECO on the routed base: descriptor pins to the south edge, raised port budgets
+
+source flow/common.tcl
+
+# Both corners
+set_thread_count $::env(ECO_THREADS)
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIBS_SS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIBS_FF) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_BASE)
+set block [ord::get_db_block]
+set folder $::env(ECO_BUILD)/final
+file mkdir $folder
+
+# Constraints of the ECO revision
+#
+# As in the route stage, hold is repaired with scan_en free and setup with it held at 0, and
+# input ports get the extra hold margin.
+set ::clock_tree_built 1
+set ::env(PORT_HOLD_MARGIN) $::env(ROUTE_PORT_HOLD_MARGIN)
+set ::env(SCAN_ENABLE_FREE) 1
+read_sdc $::env(ECO_SDC)
+source $::env(SET_RC_TCL)
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use $::env(ROUTE_HOLD_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Frozen clock tree
+#
+# Every cell that drives a clock net, clock gates included, and every clock net is kept as it
+# is, so that no repair below resizes, buffers or moves the tree.
+set tree_cells {}
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend tree_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $tree_nets]
+set_dont_touch [get_cells [lsort -unique $tree_cells]]
+puts "eco: [llength [lsort -unique $tree_cells]] clock tree cells and [llength $tree_nets] clock nets kept"
+
+remove_fillers
+
+# Placement snapshots, to tell the cells that a step adds, resizes or moves
+proc placement_of {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [placement_of $inst]
+  }
+  return $state
+}
+
+proc changed_cells {state} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $state $name] || [dict get $state $name] ne [placement_of $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalizes the changed cells alone, the rest locked in place, and clears the wires of every
+# net that touches one of them or one of the given ports
+proc legalize_and_clear {cells ports} {
+  set block [ord::get_db_block]
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    dict set nets [$net getName] $net
+  }
+  set cleared 0
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: [llength $cells] cells legalized, wires of $cleared of [dict size $nets] nets cleared"
+}
+
+# Edits under incremental global routing
+set base_state [snapshot]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Descriptor pins
+#
+# One row on M5 tracks of the south edge, ECO_PIN_TRACKS apart, from the southwest corner east
+# and in the bit order of the base row on the west edge.
+set ports {}
+foreach pattern $::env(ECO_PORTS) {
+  foreach port [get_ports $pattern] {
+    lappend ports [get_full_name $port]
+  }
+}
+set ports [lsort -dictionary -unique $ports]
+
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$grid getGridPatternX 0] origin count pitch
+set step [expr {$pitch * $::env(ECO_PIN_TRACKS)}]
+set start [dbu [expr {$::env(FP_CORE_MARGIN) + $::env(ECO_PIN_CORNER_CLEARANCE)}]]
+set position [expr {$origin + int(round(double($start - $origin) / $pitch)) * $pitch}]
+foreach port $ports {
+  place_pin -pin_name $port -layer M5 -location [list [microns $position] 0.042]
+  set position [expr {$position + $step}]
+}
+puts "eco: [llength $ports] descriptor pins on the south edge up to x = [microns [expr {$position - $step}]] um"
+
+# Port buffers next to their pins
+#
+# Each port's single buffer goes to the core edge below its new pin. The legalizer then takes it
+# to the nearest free site, which is in the west strip for the pins that end under the first
+# cache macro.
+set bottom [dbu $::env(FP_CORE_MARGIN)]
+foreach port $ports {
+  set bterm [$block findBTerm $port]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    puts "eco: $port drives [llength $iterms] pins and keeps its cells where they are"
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
+  $inst setLocation $x $bottom
+  $inst setPlacementStatus PLACED
+}
+
+legalize_and_clear [changed_cells $base_state] $ports
+global_route -end_incremental
+
+detailed_route -output_drc $folder/drc_pins.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Timing on extracted wires
+#
+# The timer takes extracted wires only from a SPEF that is read back. Repair works on these
+# wires, because the global-route estimates read far worse than sign-off on paths that the ECO
+# does not touch (the base route stage's worst setup slack is -49 ps there, sign-off's +12 ps).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $folder/pins.spef
+read_spef $folder/pins.spef
+
+proc report_slack {file} {
+  set scan_enable [get_ports $::env(SCAN_ENABLE)]
+  set_case_analysis 0 $scan_enable
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -format end -digits 1 >> $file
+  }
+  unset_case_analysis $scan_enable
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -format end -digits 1 >> $file
+  }
+}
+report_slack $folder/timing_pins.rpt
+
+# Repair on the extracted wires
+set pins_state [snapshot]
+global_route -start_incremental
+# The last steps of setup repair may change the clock tree, which stays frozen.
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
+
+legalize_and_clear [changed_cells $pins_state] {}
+global_route -end_incremental
+
+detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Fill
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement
+
+# Final database, DEF and netlist
+write_db $folder/$::env(DESIGN).odb
+write_def $folder/$::env(DESIGN).def
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $folder/$::env(DESIGN).v
+
+# Timing of the result, for the stage's record
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $folder/final.spef
+read_spef $folder/final.spef
+report_slack $folder/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
