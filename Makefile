@@ -9,7 +9,7 @@ include tools/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock signoff ci-setup ci-function ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco ci-setup ci-function ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -139,15 +139,28 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 model:
 	bash model/run.sh
 
-# sign-off of the final layout, then the project's own checks, which run whatever the verdict
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# Sign-off of both revisions, one after the other, each followed by the project's own checks,
+# which run whatever the verdict (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_DIR := build/signoff
+ECO_SIGNOFF_DIR := build/signoff_eco
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	signoff run signoff/dpe.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks BENCH_LOGS=$(SIGNOFF_DIR)/bench || status=1; \
+	exit $$status
+
+signoff-eco: final eco
+	status=0; \
+	signoff run signoff/dpe_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks-eco ECO_BENCH_LOGS=$(ECO_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
 # specification lock and design description

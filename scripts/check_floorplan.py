@@ -204,6 +204,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--flow", default="flow/flow.mk")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco: the descriptor pins stand on the west half of the south edge")
     args = parser.parse_args()
 
     result = Failures()
@@ -342,7 +344,10 @@ def main():
     result.report("pins placed", not missing and not outside,
                   f"{len(placed)} signal pins, {len(missing)} unplaced, {len(outside)} off the die edge")
     wrong = []
+    descriptor_side = "south_west" if args.revision == "eco" else "west_lower"
     for label, patterns, sides in PIN_SIDES:
+        if label == "descriptor":
+            sides = {descriptor_side}
         names = [n for n in placed if any(fnmatch.fnmatchcase(n, p) for p in patterns)]
         bad = [n for n in names if placed[n] not in sides]
         if not names:
@@ -353,12 +358,14 @@ def main():
            and abs((pins[n]["box"][0] + pins[n]["box"][2]) / 2 - notch_x) + abs((pins[n]["box"][1] + pins[n]["box"][3]) / 2 - notch_y) > CPL_CORNER_UM]
     if far:
         wrong.append(f"completion bus: {len(far)} bits over {CPL_CORNER_UM} um from the notch corner")
-    reserved = sorted(n for n, side in placed.items() if side == "south_west")
+    reserved = sorted(n for n, side in placed.items() if side == "south_west"
+                      and not (args.revision == "eco" and n.startswith("desc_")))
     if reserved:
         wrong.append(f"south edge west half kept for the ECO holds {reserved[0]}")
     result.report("pin sides", not wrong, "; ".join(wrong[:4]) if wrong else
                   "doorbell north, host link on the notch edges with the completion bus at its corner, "
-                  "descriptors lower west, ring and test south-east, south-west free")
+                  f"descriptors {'south-west' if args.revision == 'eco' else 'lower west'}, ring and test south-east, "
+                  f"south-west {'otherwise free' if args.revision == 'eco' else 'free'}")
 
     # Layers
     top = layers.index(TOP_SIGNAL_LAYER)

@@ -16,8 +16,8 @@ SRAM_MODELS = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.
 RESET_MIN_NS = 64
 RESET_RUN_NS = 400
 
-.PHONY: own-checks own-checks-test clock-check vt-share scan-shift reset-x latency floorplan-final \
-  clock-check-test vt-share-test scan-shift-test reset-x-test latency-test
+.PHONY: own-checks own-checks-eco own-checks-test clock-check vt-share scan-shift reset-x latency floorplan-final \
+  clock-check-test vt-share-test scan-shift-test reset-x-test latency-test eco-count eco-count-test
 
 own-checks: clock-check vt-share scan-shift reset-x latency floorplan-final
 
@@ -62,8 +62,9 @@ latency: scripts/latency_check.py $(OWN_TARGETS)
 	python3 scripts/latency_check.py --targets $(OWN_TARGETS) $(BENCH_LOGS)
 
 # Utilization against the free area, keep-outs, pins, layers and chains of the final layout
+FLOORPLAN_REVISION ?= base
 floorplan-final: $(FINAL_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --revision $(FLOORPLAN_REVISION) $(FINAL_DEF)
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(FINAL_NETLIST)
@@ -84,8 +85,20 @@ reset-x: $(FINAL_NETLIST)
 	tail -n 2 $(CHECKS)/reset_x/sim.log
 	[ "$$(tail -n 1 $(CHECKS)/reset_x/sim.log)" = "RESET X PASS" ]
 
+# Instances that the ECO adds, moves or resizes against the base layout
+ECO_DEF = $(ECO_BUILD)/final/$(DESIGN).def
+eco-count: $(FINAL_DEF) $(ECO_DEF)
+	python3 scripts/eco_count.py --base $(FINAL_DEF) --eco $(ECO_DEF) --lef $(SC_LEFS) $(MACRO_LEFS) \
+	  --targets $(OWN_TARGETS)
+
+# The own checks again on the ECO revision's layout and netlist, with its instance count
+ECO_BENCH_LOGS ?= build/signoff_eco/bench
+own-checks-eco: eco-count
+	$(MAKE) -k own-checks FINAL_DEF=$(ECO_DEF) FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
+	  CHECKS=$(ECO_BUILD)/checks FLOORPLAN_REVISION=eco BENCH_LOGS=$(ECO_BENCH_LOGS)
+
 # Each check once on a bad input of tests/cases, where it must fail
-own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test latency-test
+own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test latency-test eco-count-test
 
 clock-check-test: $(FINAL_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECKS)/bad
@@ -105,6 +118,14 @@ vt-share-test:
 	cat $(CHECKS)/bad/vt_share.txt
 	grep -q 'SLVT 66.7 % of 3 cells, limit 28 %: FAIL' $(CHECKS)/bad/vt_share.txt
 	@echo "vt-share-test: the check failed, as it must"
+
+eco-count-test:
+	@mkdir -p $(CHECKS)/bad
+	! python3 scripts/eco_count.py --base tests/cases/eco_count_base.def --eco tests/cases/eco_count_over.def \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) --targets $(OWN_TARGETS) > $(CHECKS)/bad/eco_count.txt
+	cat $(CHECKS)/bad/eco_count.txt
+	grep -q '2001 instances added, moved or resized, limit 2000; .*FAIL' $(CHECKS)/bad/eco_count.txt
+	@echo "eco-count-test: the check failed, as it must"
 
 scan-shift-test:
 	python3 scripts/scan_shift.py --netlist tests/cases/scan_stuck_enable.v --top scan_stuck_enable \
