@@ -858,6 +858,15 @@ moving the 196 descriptor pins lengthens their nets by about the width of the
 corner region. We expect a few hundred cells to be added or moved there, and few
 on the completion inputs, whose register sits next to its pins.
 
+As built (run e1), ``flow/eco.tcl`` holds every clock-tree cell and net, puts the
+196 pins on every second M5 track of the south edge from the southwest corner,
+moves each pin's port buffer below its pin and reroutes only the nets it touched.
+Repair on extracted wires then added two hold buffers and resized one cell, so 199
+instances changed. The output stage turned out less compact than planned (about 80
+of the 192 data registers sit along the south edge near x = 160 um), but the 500 ps
+budget still leaves +80 ps on the data outputs. The binding ECO path is
+``desc_ready`` into the enable of the output slice's clock gate, at +12 ps at SS.
+
 Integration requirements
 ------------------------
 

@@ -79,3 +79,14 @@ this folder.
      - 0 (sign-off routing check)
      - 91,852 standard cells
      - 13,637 cells, 54.1% of free area
+   * - ``e1`` first ECO layout
+     - 3685356 (frozen), ECO of b54ad95 on ``r3``
+     - ECO to GDS; sign-off slack, electrical, routing, placement, macros,
+       frozen, sdc and equiv
+     - +12.0 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 199 instances added, moved or resized
+     - 13,637 cells
