@@ -196,13 +196,17 @@ module dpe_xlate (
   reg         hit_write;
   reg  [1:0]  victim;
 
+  // The fill of the descriptor ahead may have replaced a way of this set after it was read.
+  wire        fill_same_set = fill_valid & (fill_read | fill_write) & (fill_page[7:0] == r_page[7:0]);
+
   always @(*) begin
     hit_phys = {52{fill_hit}} & fill_phys;
     hit_read = fill_hit & fill_read;
     hit_write = fill_hit & fill_write;
     for (way = 0; way < 4; way = way + 1) begin
       way_valid[way] = r_entry[ENTRY_BITS*way + ENTRY_VALID];
-      way_hit[way] = way_valid[way] & (r_entry[ENTRY_BITS*way + ENTRY_TAG +: 44] == r_page[51:8]);
+      way_hit[way] = way_valid[way] & ~(fill_same_set & (fill_way == way))
+                   & (r_entry[ENTRY_BITS*way + ENTRY_TAG +: 44] == r_page[51:8]);
       hit_phys = hit_phys | ({52{way_hit[way]}} & r_entry[ENTRY_BITS*way + ENTRY_PHYS +: 52]);
       hit_read = hit_read | (way_hit[way] & r_entry[ENTRY_BITS*way + ENTRY_READ]);
       hit_write = hit_write | (way_hit[way] & r_entry[ENTRY_BITS*way + ENTRY_WRITE]);
@@ -210,14 +214,22 @@ module dpe_xlate (
   end
 
   // replacement: the first invalid way, else round robin
+  //
+  // The set was read before the fill of the descriptor ahead was written, so that fill's way
+  // counts as taken when it went into this set.
+  reg  [3:0] way_taken;
+  integer    taken;
+
   always @(*) begin
-    if (~way_valid[0])
+    for (taken = 0; taken < 4; taken = taken + 1)
+      way_taken[taken] = way_valid[taken] | (fill_same_set & (fill_way == taken));
+    if (~way_taken[0])
       victim = 2'd0;
-    else if (~way_valid[1])
+    else if (~way_taken[1])
       victim = 2'd1;
-    else if (~way_valid[2])
+    else if (~way_taken[2])
       victim = 2'd2;
-    else if (~way_valid[3])
+    else if (~way_taken[3])
       victim = 2'd3;
     else
       victim = replace_way;
