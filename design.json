@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cold,cache",
+      "+test=cold,cache,cache_burst",
       "+test=rings",
       "+test=neighbours,sweep",
       "+test=bunched",
