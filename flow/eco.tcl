@@ -158,26 +158,8 @@ foreach port $ports {
 }
 puts "eco: [llength $ports] descriptor pins on the south edge up to x = [microns [expr {$position - $step}]] um"
 
-# Port buffers next to their pins
-#
-# Each port's single buffer goes to the core edge below its new pin. The legalizer then takes it
-# to the nearest free site, which is in the west strip for the pins that end under the first
-# cache macro.
-set bottom [dbu $::env(FP_CORE_MARGIN)]
-foreach port $ports {
-  set bterm [$block findBTerm $port]
-  set iterms [[$bterm getNet] getITerms]
-  if {[llength $iterms] != 1} {
-    puts "eco: $port drives [llength $iterms] pins and keeps its cells where they are"
-    continue
-  }
-  set inst [[lindex $iterms 0] getInst]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
-  $inst setLocation $x $bottom
-  $inst setPlacementStatus PLACED
-}
-
+# The port buffers stay where they are, at most about 40 um from their new pins, so that no
+# placed cell moves; only the port nets are routed again.
 legalize_and_clear [changed_cells $base_state] $ports
 global_route -end_incremental
 

@@ -77,7 +77,9 @@ ECO_SDC = constraints/func_eco.sdc
 ECO_PORTS = desc_valid desc_ready desc_flush_* desc_data*
 ECO_PIN_TRACKS = 2
 ECO_PIN_CORNER_CLEARANCE = 2.0
-ECO_SETUP_MARGIN = 0
+# Setup repair on extracted wires aims 10 ps past zero: at 0 the desc_ready path signed off at
+# +4.2 ps, at 10 at +17.4 ps, for two more resized cells.
+ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 0
 # Pinned apart from THREADS, so that make rebuilds the signed-off ECO layout at any thread count
 ECO_THREADS = 4
