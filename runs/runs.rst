@@ -90,3 +90,14 @@ this folder.
      - 0 (sign-off routing check)
      - 199 instances added, moved or resized
      - 13,637 cells
+   * - ``e2`` ECO moving only the pins
+     - 1b896aa, ECO of 98ca0f6 on ``r4``
+     - ECO to GDS; sign-off slack, electrical, routing, placement, macros,
+       frozen, equiv
+     - +17.4 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 5 instances resized, none added or moved
+     - 13,641 cells
