@@ -674,7 +674,7 @@ edge.
      - 36
    * - RTL freeze commit
      - none
-     - 3685356
+     - 3685356, with the cache fix 1b896aa
 
 Until the freeze the floorplan script derived the outline from the synthesized
 area on each run. The RTL was frozen at commit 3685356, the last change that a run
@@ -683,7 +683,9 @@ equivalence proof). The outline was fixed with it: ``FP_DIE_ROWS`` in the flow
 settings holds the die at 383 rows, and the sign-off configuration bounds
 ``die_area_um2`` by the frozen box. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and the run record that
-follows it names the reason. The cell area is 1.8 times the first estimate,
+follows it names the reason. One such change has been made: 1b896aa, for the
+bench's ``cache_burst`` test, which found that back-to-back misses in one set of
+the translation cache overwrote each other's fills (run r4 names it). The cell area is 1.8 times the first estimate,
 because the netlist has 74,000 cells against the planned 50,000 (the run
 records give the cause).
 

@@ -101,3 +101,13 @@ this folder.
      - 0 (sign-off routing check)
      - 5 instances resized, none added or moved
      - 13,641 cells
+   * - ``r4`` sign-off passes
+     - 1b896aa (freeze plus the cache fix)
+     - GDS; whole sign-off PASS (28 checks), own checks passed
+     - +27.6 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 537 edges over adjusted capacity by 563 tracks, all with free tracks
+     - 0 (sign-off routing check)
+     - 91,397 standard cells
+     - 13,641 cells, 54.1% of free area
