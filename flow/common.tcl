@@ -11,6 +11,22 @@ proc load_libraries {} {
   }
 }
 
+# Slow and fast corners in one session, for the stages that repair hold
+proc load_corners {threads} {
+  set_thread_count $threads
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS_SS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBS_FF) {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc load_stage {stage} {
   load_libraries
   read_db $::env(BUILD)/$stage/$::env(DESIGN).odb

@@ -3,18 +3,7 @@
 source flow/common.tcl
 
 # Both corners
-set_thread_count $::env(ECO_THREADS)
-define_corners slow fast
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(LIBS_SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LIBS_FF) {
-  read_liberty -corner fast $lib
-}
+load_corners $::env(ECO_THREADS)
 read_db $::env(ECO_BASE)
 set block [ord::get_db_block]
 set folder $::env(ECO_BUILD)/final

@@ -6,18 +6,7 @@ source flow/common.tcl
 #
 # Setup is judged at the slow corner and hold at both, the fast one binding. Each SRAM input
 # needs 50 ps of hold by its Liberty, which the repair meets with buffers in the pin channels.
-set_thread_count $::env(FLOW_THREADS)
-define_corners slow fast
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lib $::env(LIBS_SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LIBS_FF) {
-  read_liberty -corner fast $lib
-}
+load_corners $::env(FLOW_THREADS)
 read_db $::env(BUILD)/cts/$::env(DESIGN).odb
 
 # Hold is repaired with scan_en free, so that the shift paths are timed too, and setup with

@@ -136,7 +136,7 @@ scan-shift-test:
 	@echo "scan-shift-test: the check failed, as it must"
 
 latency-test:
-	! python3 scripts/latency_check.py --targets $(OWN_TARGETS) tests/cases/latency_over.log
+	! python3 scripts/latency_check.py --targets $(OWN_TARGETS) tests/cases/latency_over.txt
 	@echo "latency-test: the check failed, as it must"
 
 reset-x-test:

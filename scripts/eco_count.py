@@ -5,27 +5,13 @@ import re
 import sys
 import tomllib
 
+from lef_classes import lef_classes
+
 FILL_CLASSES = {"CORE SPACER"}
 TAP_CLASSES = {"CORE WELLTAP", "ENDCAP"}
 COMPONENT = re.compile(
     r"^\s*-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?\s+\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
 )
-
-
-def lef_classes(paths):
-    classes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[:1] == ["CLASS"]:
-                    classes[macro] = " ".join(words[1:]).rstrip(" ;")
-                elif macro and words[:2] == ["END", macro]:
-                    macro = None
-    return classes
 
 
 def def_components(path):

@@ -6,23 +6,9 @@ import sys
 import tomllib
 from collections import Counter
 
+from lef_classes import lef_classes
+
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP"}
-
-
-def lef_classes(paths):
-    classes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[:1] == ["CLASS"]:
-                    classes[macro] = " ".join(words[1:]).rstrip(" ;")
-                elif macro and words[:2] == ["END", macro]:
-                    macro = None
-    return classes
 
 
 def def_components(path):
