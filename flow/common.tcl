@@ -42,6 +42,26 @@ proc read_constraints {scan_enable_free} {
   }
 }
 
+# Worst slack, TNS and the ten worst ends of each corner: setup with scan_en held at 0, hold with
+# it free
+proc report_stage_timing {file} {
+  set scan_enable [get_ports $::env(SCAN_ENABLE)]
+  set_case_analysis 0 $scan_enable
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -format end -digits 1 >> $file
+  }
+  unset_case_analysis $scan_enable
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -format end -digits 1 >> $file
+  }
+}
+
 proc save_stage {stage} {
   set folder $::env(BUILD)/$stage
   file mkdir $folder

@@ -165,24 +165,7 @@ extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $folder/pins.spef
 read_spef $folder/pins.spef
 
-proc report_slack {file} {
-  set scan_enable [get_ports $::env(SCAN_ENABLE)]
-  set_case_analysis 0 $scan_enable
-  report_worst_slack -max -digits 1 > $file
-  report_tns -max -digits 1 >> $file
-  foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
-      -format end -digits 1 >> $file
-  }
-  unset_case_analysis $scan_enable
-  report_worst_slack -min -digits 1 >> $file
-  report_tns -min -digits 1 >> $file
-  foreach corner {slow fast} {
-    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
-      -format end -digits 1 >> $file
-  }
-}
-report_slack $folder/timing_pins.rpt
+report_stage_timing $folder/timing_pins.rpt
 
 # Repair on the extracted wires
 set pins_state [snapshot]
@@ -220,5 +203,5 @@ write_verilog -remove_cells [lsort -unique $physical] $folder/$::env(DESIGN).v
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $folder/final.spef
 read_spef $folder/final.spef
-report_slack $folder/timing.rpt
+report_stage_timing $folder/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt

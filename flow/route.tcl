@@ -130,19 +130,6 @@ check_placement
 save_stage route
 
 # Timing on the global routes, for the stage's record; sign-off and the clock check extract
-set report $folder/timing.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $report
-report_tns -max -digits 1 >> $report
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
-    -format end -digits 1 >> $report
-}
-unset_case_analysis $scan_enable
-report_worst_slack -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-foreach corner {slow fast} {
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
-    -format end -digits 1 >> $report
-}
+report_stage_timing $folder/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
