@@ -78,7 +78,7 @@
       "+test=backpressure",
       "+test=program,held_program",
       "+test=resets,reset_edge",
-      "+test=reset_min,scan_mode +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_min,scan_mode,scan_traffic +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",

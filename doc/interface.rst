@@ -523,11 +523,10 @@ Test
      - Description
    * - ``test_mode``
      - in
-     - 1 in scan test. Bypasses the reset synchronizers and enables every clock
-       gate.
+     - 1 in scan test. Bypasses the reset synchronizers.
    * - ``scan_en``
      - in
-     - 1 shifts the scan chains.
+     - 1 shifts the scan chains and opens every clock gate.
    * - ``scan_in[15:0]``
      - in
      - Chain inputs. Chains 0 to 14 are on ``clk``, chain 15 on ``ring_clk``.
@@ -535,10 +534,11 @@ Test
      - out
      - Chain outputs.
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode``
-at 1 every clock gate is open, so the registers behind the gates (the completion
-port register, staging output queue, tracker and invalidation-queue entries,
-output slice and pending words) load in every cycle, and fetch and delivery are
-not defined. Each reset pin then acts at the next rising edge of its clock,
-without the synchronizer's delay, and releases the same way. The register ring,
-register accesses and queue programming work as in functional operation.
+In functional operation ``test_mode`` and ``scan_en`` are 0. The test enable of
+every clock gate is ``scan_en`` alone, so during shift every gated register loads,
+and with ``scan_en`` at 0 each gate follows its functional enable, in capture as in
+functional operation. With ``test_mode`` at 1 each reset pin acts at the next rising
+edge of its clock, without the synchronizer's delay, and releases the same way.
+Everything else works as in functional operation: with ``test_mode`` at 1 and
+``scan_en`` at 0 the engine fetches, translates, delivers and invalidates exactly as
+it does with ``test_mode`` at 0.

@@ -60,7 +60,7 @@ module dpe #(
   // chains are stitched after synthesis
   assign scan_out = 16'd0;
 
-  wire test_enable = scan_en | test_mode;
+  wire test_enable = scan_en;
 
   // resets and initialization
   wire rst;
