@@ -46,9 +46,9 @@ set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 unset_case_analysis $scan_enable
 
-# Only what misses is repaired again. The repair otherwise pads ends that already meet hold, about
-# 3,000 buffers on the new estimates; ROUTE_HOLD_ARGS has the tool's own option against that.
-repair_timing -hold -hold_margin 0 {*}$::env(ROUTE_HOLD_ARGS)
+# Only ends under the target are repaired again. The repair otherwise pads ends that already meet
+# it, about 3,000 buffers on the new estimates; ROUTE_HOLD_ARGS has the tool's own option against that.
+repair_timing -hold -hold_margin $::env(ROUTE_GRT_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
 
 # Macro clock buffer sizes
 #

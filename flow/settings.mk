@@ -4,7 +4,9 @@ DESIGN = dpe
 BUILD = build/$(DESIGN)
 FUNC_SDC ?= constraints/func.sdc
 SYNTH_NETLIST ?= build/dpe/synth/dpe.v
-FLOW_THREADS = $(if $(THREADS),$(THREADS),8)
+# Synthesis and layout run at a pinned thread count, apart from the THREADS that sign-off and
+# the bench use, so that a rebuild on any machine gives the layout on record.
+FLOW_THREADS = 8
 
 # floorplan
 FP_UTILIZATION = 54
@@ -61,6 +63,10 @@ CTS_SETUP_MARGIN = 0
 
 # routing
 ROUTE_HOLD_MARGIN = 5
+# Hold target on the global routes, in ps. In run r4 the worst hold at FF was +0.2 ps on these
+# estimates and +0.7 ps at sign-off, so a target of 8 ps leaves the 5 ps that the hand-off keeps
+# for flat timing at the top, with room for the detailed routes.
+ROUTE_GRT_HOLD_MARGIN = 8
 # Extra hold margin at input ports, in ps: run r2 missed by 7.6 ps at the completion port
 # register where global-route estimates gave +0.4 ps.
 ROUTE_PORT_HOLD_MARGIN = 12
@@ -80,6 +86,8 @@ ECO_PIN_CORNER_CLEARANCE = 2.0
 # Setup repair on extracted wires aims 10 ps past zero: at 0 the desc_ready path signed off at
 # +4.2 ps, at 10 at +17.4 ps, for two more resized cells.
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 0
+# Hold is repaired on extracted wires to the hand-off margin of 5 ps, with 1 ps for the final
+# extraction.
+ECO_HOLD_MARGIN = 6
 # Pinned apart from THREADS, so that make rebuilds the signed-off ECO layout at any thread count
 ECO_THREADS = 4
