@@ -20,7 +20,7 @@ export $(sort $(filter FP_% PDN_% SCAN_% PLACE_% CTS_% ROUTE_%,$(.VARIABLES)))
 COMMON_VARS = PNR FLOW_THREADS TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS SET_RC_TCL TRACKS_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PNR_HOOK_TCL
 
-.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route final layout-picture FORCE
+.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route final floorplan-picture layout-picture FORCE
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 pdn: $(BUILD)/pdn/$(DESIGN).def
@@ -104,9 +104,19 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/picture.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(BUILD)/final/$(DESIGN).def) PICTURE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# The README's small picture of the routed layout, committed as doc/layout.png
+# The README's picture of the floorplan, committed as doc/layout.png
+FLOORPLAN_PICTURE_GROUPS = 'context=fakeram_256x128:$(FP_GROUP_CONTEXT)' window=fakeram_256x64 \
+  shadow=fakeregfile_128x64 'staging=fakeram_256x128:$(FP_GROUP_STAGING)' 'cache=fakeram_256x128:$(FP_GROUP_CACHE)'
+FLOORPLAN_PICTURE_PINS = doorbells=db descriptors=desc completion=cpl requests=req translation=ats \
+  invalidation=invc 'register ring=ring' test=scan,test 'clock, reset=clk,rst'
+
+floorplan-picture: $(BUILD)/final/$(DESIGN).def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --group $(FLOORPLAN_PICTURE_GROUPS) --pins $(FLOORPLAN_PICTURE_PINS) --out doc/layout.png
+
+# A small picture of the routed layout
 layout-picture: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/layout.png) \
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath runs/layout_routed.png) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/final/layout_picture.log 2>&1
 
 # Picture of a stage's layout, drawn by OpenROAD from its DEF
