@@ -12,8 +12,9 @@ as a 192-bit word. An ATS Invalidate Request can arrive at any time, and the
 engine then stops using the old translation, fetches again what it read through
 it, and answers with an Invalidation Completion.
 
-The block is one flat level (``dpe``) in ASAP7 at 1.0 GHz, with about 50,000
-cells and 15 SRAM macros. It is small enough to place and time flat, so we do not
+The block is one flat level (``dpe``) in ASAP7 at 1.0 GHz, with about 75,000
+cells (planned 50,000, corrected after the first synthesis, see Sizes) and 15 SRAM
+macros. It is small enough to place and time flat, so we do not
 partition it. What is seen at the ports and registers is given in the interface
 specification. This document explains how the engine produces it.
 
@@ -613,8 +614,11 @@ are bypassed.
 
 Clock gates are ICG cells with a test enable, behind ``dpe_clock_gate``, on the
 wide registers: the completion port, the staging FIFO, the tracker entries, the
-output slice and the pending words. The test enable is ``scan_en | test_mode``,
-so every gate is open in shift.
+output slice and the pending words. The test enable is ``scan_en`` alone, so
+every gate is open in shift and follows its functional enable in capture. With
+``test_mode`` in the test enable as well, every gate stayed open through capture,
+so no stuck-at fault in an enable cone could be detected and capture loaded every
+register. ``test_mode`` keeps only the reset synchronizer bypass.
 
 Floorplan
 ---------
@@ -683,11 +687,97 @@ equivalence proof). The outline was fixed with it: ``FP_DIE_ROWS`` in the flow
 settings holds the die at 383 rows, and the sign-off configuration bounds
 ``die_area_um2`` by the frozen box. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and the run record that
-follows it names the reason. One such change has been made: 1b896aa, for the
-bench's ``cache_burst`` test, which found that back-to-back misses in one set of
-the translation cache overwrote each other's fills (run r4 names it). The cell area is 1.8 times the first estimate,
-because the netlist has 74,000 cells against the planned 50,000 (the run
-records give the cause).
+follows it names the reason. Two such changes have been made. 1b896aa was made
+for the bench's ``cache_burst`` test, which found that back-to-back misses in one
+set of the translation cache overwrote each other's fills (run r4 names it).
+06b87b4 drives every clock gate's test enable from ``scan_en`` alone, for the
+review's finding that capture could not test the gates' enables (R18 of the
+design review, run r5). The cell area is 1.8 times the first estimate, because
+the netlist has 75,000 cells against the planned 50,000 (see below).
+
+Planned size, corrected
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at full size gave about 75,500 cells at 40 tags and 74,800 at
+36. The planned size is therefore corrected to about 75,000 cells. Registers are a
+quarter of the cells, and most of them sit in three tables that hold whole 52-bit
+pages, so that one compare covers every read and every block when an invalidation
+arrives: the staging block table (64 blocks), the tracker (36 tags) and the
+invalidation queue (32 requests, one for each ITag). The tracker's depth moves the
+count by only about 300 cells a tag, and 36 is the lowest depth that the
+throughput budget allows, so the count is neither padded nor cut. The table comes
+from the synthesized netlist of run r5 (``scripts/unit_size.py``, which counts a
+logic cell to the unit whose registers, clock gates or macros it feeds, and to
+shared logic when it feeds several).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Cells
+   * - ``u_staging``
+     - 7,456
+     - 28,896
+   * - ``u_tracker``
+     - 2,527
+     - 7,899
+   * - Shared
+     - 0
+     - 7,780
+   * - ``u_xlate``
+     - 1,329
+     - 6,132
+   * - ``u_inval``
+     - 2,404
+     - 5,881
+   * - ``u_sched``
+     - 612
+     - 4,090
+   * - ``u_req_arb``
+     - 764
+     - 4,055
+   * - ``u_regs``
+     - 572
+     - 2,089
+   * - ``u_qctx``
+     - 472
+     - 1,913
+   * - ``u_fetch``
+     - 333
+     - 1,279
+   * - ``u_desc_out``
+     - 528
+     - 1,182
+   * - ``u_window``
+     - 248
+     - 1,057
+   * - ``u_ring_bridge``
+     - 312
+     - 892
+   * - ``u_ats_intake``
+     - 242
+     - 821
+   * - ``u_cpl_intake``
+     - 526
+     - 540
+   * - ``u_ring_node``
+     - 124
+     - 280
+   * - ``u_db_intake``
+     - 73
+     - 224
+   * - ``u_ring_reset``
+     - 2
+     - 3
+   * - ``u_core_reset``
+     - 2
+     - 3
+   * - Total
+     - 18,526
+     - 75,016
+
+
 
 Regions
 ~~~~~~~
