@@ -226,3 +226,93 @@ proc logic_cell_area {} {
   }
   return $area
 }
+
+# Every cell that drives a clock net, clock gates included, and every clock net is kept as it
+# is, so that no repair on a routed layout resizes, buffers or moves the tree.
+proc freeze_clock_tree {stage} {
+  set block [ord::get_db_block]
+  set tree_cells {}
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tree_cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch [get_nets $tree_nets]
+  set_dont_touch [get_cells [lsort -unique $tree_cells]]
+  puts "$stage: [llength [lsort -unique $tree_cells]] clock tree cells and [llength $tree_nets] clock nets kept"
+}
+
+# Placement snapshots, to tell the cells that a step adds, resizes or moves
+proc placement_of {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [placement_of $inst]
+  }
+  return $state
+}
+
+proc changed_cells {state} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $state $name] || [dict get $state $name] ne [placement_of $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalizes the changed cells alone, the rest locked in place, and clears the wires of every
+# net that touches one of them or one of the given ports
+proc legalize_and_clear {stage cells ports} {
+  set block [ord::get_db_block]
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    dict set nets [$net getName] $net
+  }
+  set cleared 0
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "$stage: [llength $cells] cells legalized, wires of $cleared of [dict size $nets] nets cleared"
+}

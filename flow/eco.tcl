@@ -27,95 +27,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Frozen clock tree
-#
-# Every cell that drives a clock net, clock gates included, and every clock net is kept as it
-# is, so that no repair below resizes, buffers or moves the tree.
-set tree_cells {}
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lappend tree_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend tree_cells [[$iterm getInst] getName]
-    }
-  }
-}
-set_dont_touch [get_nets $tree_nets]
-set_dont_touch [get_cells [lsort -unique $tree_cells]]
-puts "eco: [llength [lsort -unique $tree_cells]] clock tree cells and [llength $tree_nets] clock nets kept"
+freeze_clock_tree eco
 
 remove_fillers
-
-# Placement snapshots, to tell the cells that a step adds, resizes or moves
-proc placement_of {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-
-proc snapshot {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [placement_of $inst]
-  }
-  return $state
-}
-
-proc changed_cells {state} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $state $name] || [dict get $state $name] ne [placement_of $inst]} {
-      lappend changed $inst
-    }
-  }
-  return $changed
-}
-
-# Legalizes the changed cells alone, the rest locked in place, and clears the wires of every
-# net that touches one of them or one of the given ports
-proc legalize_and_clear {cells ports} {
-  set block [ord::get_db_block]
-  set movable [dict create]
-  foreach inst $cells {
-    dict set movable [$inst getName] 1
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  set nets [dict create]
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach port $ports {
-    set net [[$block findBTerm $port] getNet]
-    dict set nets [$net getName] $net
-  }
-  set cleared 0
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: [llength $cells] cells legalized, wires of $cleared of [dict size $nets] nets cleared"
-}
 
 # Edits under incremental global routing
 set base_state [snapshot]
@@ -149,7 +63,7 @@ puts "eco: [llength $ports] descriptor pins on the south edge up to x = [microns
 
 # The port buffers stay where they are, at most about 40 um from their new pins, so that no
 # placed cell moves; only the port nets are routed again.
-legalize_and_clear [changed_cells $base_state] $ports
+legalize_and_clear eco [changed_cells $base_state] $ports
 global_route -end_incremental
 
 detailed_route -output_drc $folder/drc_pins.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
@@ -176,7 +90,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
 
-legalize_and_clear [changed_cells $pins_state] {}
+legalize_and_clear eco [changed_cells $pins_state] {}
 global_route -end_incremental
 
 detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed layout
 
 source flow/common.tcl
-load_stage route
+load_stage repair
 
 global_connect
 check_placement

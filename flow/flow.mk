@@ -15,12 +15,12 @@ PNR_HOOK_TCL ?=
 export DESIGN BUILD FUNC_SDC SYNTH_NETLIST FLOW_THREADS PNR_HOOK_TCL
 export TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS LIBS_TT LIBS_FF SET_RC_TCL TRACKS_TCL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER EXTRACTION_RULES CTS_ARGS ROUTE_HOLD_ARGS
-export $(sort $(filter FP_% PDN_% SCAN_% PLACE_% CTS_% ROUTE_%,$(.VARIABLES)))
+export $(sort $(filter FP_% PDN_% SCAN_% PLACE_% CTS_% ROUTE_% REPAIR_%,$(.VARIABLES)))
 
 COMMON_VARS = PNR FLOW_THREADS TECH_LEF SC_LEFS MACRO_LEFS LIBS_SS SET_RC_TCL TRACKS_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PNR_HOOK_TCL
 
-.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route final floorplan-picture layout-picture FORCE
+.PHONY: floorplan pdn scan place ci-place ci-floorplan check-floorplan check-floorplan-test print-settings run-script cts route repair final floorplan-picture layout-picture FORCE
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
 pdn: $(BUILD)/pdn/$(DESIGN).def
@@ -28,6 +28,7 @@ scan: $(BUILD)/scan/$(DESIGN).def
 place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).png
 cts: $(BUILD)/cts/$(DESIGN).def
 route: $(BUILD)/route/$(DESIGN).def
+repair: $(BUILD)/repair/$(DESIGN).def
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png
 
 # Input hash of one stage: $(1) stage, $(2) files, $(3) variable names, $(4) name of the hash
@@ -86,8 +87,14 @@ $(eval $(call stage_hash,route,flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/$(DES
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha256
 	$(call stage_run,route)
 
+$(eval $(call stage_hash,repair,flow/repair.tcl $(FLOW_SCRIPTS) $(BUILD)/route/$(DESIGN).def $(FUNC_SDC), \
+  $(COMMON_VARS) LIBS_FF FUNC_SDC PLACE_DONT_USE SCAN_ENABLE EXTRACTION_RULES ROUTE_HOLD_ARGS \
+  $(filter-out ROUTE_THREADS,$(filter ROUTE_% REPAIR_%,$(.VARIABLES)))))
+$(BUILD)/repair/$(DESIGN).def: $(BUILD)/repair/inputs.sha256
+	$(call stage_run,repair)
+
 # Final database, DEF and netlist, then the GDS and the picture, each on the content of the DEF
-$(eval $(call stage_hash,final,flow/finish.tcl $(FLOW_SCRIPTS) $(BUILD)/route/$(DESIGN).def, $(COMMON_VARS)))
+$(eval $(call stage_hash,final,flow/finish.tcl $(FLOW_SCRIPTS) $(BUILD)/repair/$(DESIGN).def, $(COMMON_VARS)))
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha256
 	$(call stage_run,final,flow/finish.tcl)
 

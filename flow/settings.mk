@@ -2,7 +2,9 @@
 
 DESIGN = dpe
 BUILD = build/$(DESIGN)
-FUNC_SDC ?= constraints/func.sdc
+# The layout is closed to the ECO revision's budgets, which are the tighter of the two, so that the
+# ECO moves only the descriptor pins and their wires. Each revision signs off at its own budgets.
+FUNC_SDC ?= constraints/func_eco.sdc
 SYNTH_NETLIST ?= build/dpe/synth/dpe.v
 # Synthesis and layout run at a pinned thread count, apart from the THREADS that sign-off and
 # the bench use, so that a rebuild on any machine gives the layout on record.
@@ -74,6 +76,12 @@ ROUTE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
 ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15
 ROUTE_THREADS = $(FLOW_THREADS)
 ROUTE_FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# repair on the extracted wires of the routed layout
+# The hand-off keeps 10 ps of setup at SS and 5 ps of hold at FF; hold aims 1 ps further for the
+# wires that the repair itself adds.
+REPAIR_SETUP_MARGIN = 10
+REPAIR_HOLD_MARGIN = 6
 
 # ECO
 # The revision starts from the routed base and writes its own final stage.

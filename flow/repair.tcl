@@ -1,0 +1,67 @@
+# Setup and hold repair on the extracted wires of the routed layout
+
+source flow/common.tcl
+
+# Both corners
+load_corners $::env(FLOW_THREADS)
+read_db $::env(BUILD)/route/$::env(DESIGN).odb
+set folder $::env(BUILD)/repair
+file mkdir $folder
+
+# As in the route stage, hold is repaired with scan_en free and setup with it held at 0, and
+# input ports get the extra hold margin.
+set ::clock_tree_built 1
+set ::env(PORT_HOLD_MARGIN) $::env(ROUTE_PORT_HOLD_MARGIN)
+read_constraints 1
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use $::env(ROUTE_HOLD_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+freeze_clock_tree repair
+remove_fillers
+
+# Extracted wires
+#
+# Global-route estimates read the clock wires a few ps apart from extraction, and the hold of a
+# scan input between two gated subtrees rests on that difference alone: in run r5's trial the
+# worst such path went from +7.9 ps on the estimates to +3.0 ps at sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $folder/route.spef
+read_spef $folder/route.spef
+report_stage_timing $folder/timing_route.rpt
+
+# Repair
+set route_state [snapshot]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set_case_analysis 0 $scan_enable
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis $scan_enable
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
+legalize_and_clear repair [changed_cells $route_state] {}
+global_route -end_incremental
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set_thread_count $::env(FLOW_THREADS)
+
+# Fill
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement
+
+save_stage repair
+
+# Timing on the new extraction, for the stage's record
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $folder/repair.spef
+read_spef $folder/repair.spef
+report_stage_timing $folder/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
