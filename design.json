@@ -72,7 +72,7 @@
       "+test=rings",
       "+test=neighbours,sweep",
       "+test=bunched",
-      "+test=inval,unaffected",
+      "+test=inval,unaffected,unaffected_held",
       "+test=invq",
       "+test=errors",
       "+test=backpressure",

@@ -268,6 +268,14 @@ completions leave in that order on this posted port, which never waits for
 * every descriptor whose buffer was translated through a cleared cache entry has
   been delivered.
 
+A completion waits only for the reads that are marked stale. These are the reads
+in flight of the queues that the invalidation affects, and the reads that a queue
+had in flight when it was programmed again (see Registers), until they retire. A
+read of any other queue never holds a completion back, however long the link keeps
+it. Once the flush below has ended and no stale read is left, the completion is
+offered within 16 cycles, behind any earlier completion that the link has not yet
+taken.
+
 Before the completion leaves, the engine asks the packet engine to finish with
 the descriptors it already holds (``desc_flush_valid``, below), because the packet
 engine's buffer accesses use the delivered translations.
