@@ -78,10 +78,10 @@ ROUTE_THREADS = $(FLOW_THREADS)
 ROUTE_FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # repair on the extracted wires of the routed layout
-# The hand-off keeps 10 ps of setup at SS and 5 ps of hold at FF; hold aims 1 ps further for the
-# wires that the repair itself adds.
+# The hand-off keeps 10 ps of setup at SS and 5 ps of hold at FF. Hold aims 3 ps further: at a
+# target of 6 ps a scan input that the flow's extraction read at +6.4 ps signed off at +5.0 ps.
 REPAIR_SETUP_MARGIN = 10
-REPAIR_HOLD_MARGIN = 6
+REPAIR_HOLD_MARGIN = 8
 
 # ECO
 # The revision starts from the routed base and writes its own final stage.
@@ -94,8 +94,7 @@ ECO_PIN_CORNER_CLEARANCE = 2.0
 # Setup repair on extracted wires aims 10 ps past zero: at 0 the desc_ready path signed off at
 # +4.2 ps, at 10 at +17.4 ps, for two more resized cells.
 ECO_SETUP_MARGIN = 10
-# Hold is repaired on extracted wires to the hand-off margin of 5 ps, with 1 ps for the final
-# extraction.
-ECO_HOLD_MARGIN = 6
+# Hold aims past the hand-off margin of 5 ps by as much as the repair stage of the base does.
+ECO_HOLD_MARGIN = $(REPAIR_HOLD_MARGIN)
 # Pinned apart from THREADS, so that make rebuilds the signed-off ECO layout at any thread count
 ECO_THREADS = 4
