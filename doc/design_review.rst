@@ -6,7 +6,13 @@ in it, each time by working concrete cases through it, and the protocol models
 then found further faults. Every fault shown with a failing case is listed below
 with its fix. The fixes are in the plan and the interface specification. The
 protocol models pass with every fix in place, and every bench run named below
-passes on commit 3685356. A check still marked planned has not been run in full.
+passes on the release commit (the README names it).
+
+Each serious finding of the two reviews that a bench run covers, and R18, also has
+a deliberate fault in ``tests/faults/``: a patch that brings the hazard back into
+the RTL. The sign-off plants each one in a copy of the project and requires the
+bench to fail on it. R4, R6 and R8 have two faults each, one for each part of the
+failing case. The exceptions are listed below the tables.
 
 First review
 ------------
@@ -235,6 +241,96 @@ Second review
      - +test=errors, error on the first beat and the rest 50 cycles
        later
      - Fixed
+
+Review of the first full pass
+-----------------------------
+
+The first signed-off layout (run r4) was reviewed against the hand-off. The clock
+gates' test enable is an RTL change after the freeze, made for R18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 26 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R18
+     - The clock gates' test enable was ``scan_en | test_mode``. In capture
+       (``test_mode`` 1, ``scan_en`` 0) every gate stayed open, so no stuck-at
+       fault in an enable cone could be detected, and capture loaded every
+       register.
+     - Serious
+     - The test enable is ``scan_en`` alone; ``test_mode`` keeps the reset
+       synchronizer bypass (06b87b4).
+     - +test=scan_traffic, traffic with ``test_mode`` 1 in the run list; the
+       scan shift through every chain of both final netlists
+     - Fixed
+   * - R19
+     - Hold at FF was +0.7 ps on the signed-off base (a tracker scan input), and
+       flat timing at the top reads block hold 4 to 6 ps worse.
+     - Serious
+     - Goals of +5 ps hold at FF and +10 ps setup at SS for both revisions. A
+       repair stage on the extracted wires of the routed layout aims at 8 ps of
+       hold, because global-route estimates read a scan input between two gated
+       subtrees about 5 ps better than sign-off.
+     - Whole sign-off of both revisions, the margin goals
+     - Fixed
+   * - R20
+     - An Invalidation Completion could wait behind a read of an unaffected
+       queue, which the interface neither allowed nor forbade (mutant survivor 4).
+     - Minor
+     - A completion waits only for stale reads and is offered within 16 cycles
+       once none is left. The reference model checks it.
+     - +test=unaffected_held, every tag of an unaffected queue held for 5,000
+       cycles; the mutants check
+     - Fixed
+   * - R21
+     - Routed timing of one setting moved about 70 ps between repeated runs, and
+       the whole runs used 10 threads while the flow's default was 8.
+     - Minor
+     - The thread count of synthesis and layout is pinned at 8 in the flow
+       settings, apart from ``THREADS``.
+     - Two clean rebuilds with byte-identical final DEFs
+     - Fixed
+   * - R22
+     - The landing checks took about 90 minutes, most of it building the
+       bench's C++ model (about 20 minutes a build).
+     - Minor
+     - The bench's steps and tests are class methods, each test called once, and
+       the model builds in under 30 s.
+     - Timed landing checks in a clean clone
+     - Fixed
+   * - R23
+     - After the ECO, 49 descriptor pins lie below the first cache macro's edge
+       and are reached on M5 over it.
+     - Minor
+     - Kept: the macro obstructs only M1 to M4, and the integration notes state
+       how the block and the top reach those pins.
+     - The floorplan check on the ECO layout (pin sides and keep-outs); the ECO's
+       routing with no violation
+     - Reason stated
+
+Findings without a fault
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* S1: the fix made picks wait for nothing (a pick is offered only while a tag and
+  a block are free for it and for every pick in flight, the P2 rule), so taking
+  the cancel out changes no run. Bringing the hang back would need a different
+  pick stage, not the removal of a fix.
+* R7, its second and third parts: no bench run sends a register request during
+  the initialization walk, so removing the walk's gate from the register block
+  and the bridge passes every run. The check that would see it exists (a request
+  to a busy node must get an error response at once); the stimulus does not. The
+  2 ns pulse is a rule on the reset's length, checked by ``+test=reset_min``.
+* R5, a variant: a stray beat that is counted but still written into its tag's
+  old block passes every run, because the bench sends stray beats only while idle
+  or with a tag above ``TRACKER_DEPTH``. The fault that is planted drops the count.
+* R3, its block-boundary part: in the bench's half-delivered block every beat has
+  already arrived, so removing the started-block term from the drain passes.
 
 Protocol models
 ---------------
