@@ -144,6 +144,8 @@ model:
 SIGNOFF_DIR := build/signoff
 ECO_SIGNOFF_DIR := build/signoff_eco
 SIGNOFF_ARGS ?=
+# The own checks' clock reports and simulations are independent, three at a time
+OWN_CHECK_JOBS ?= 3
 
 signoff:
 	status=0; \
@@ -154,13 +156,13 @@ signoff:
 signoff-base: final
 	status=0; \
 	signoff run signoff/dpe.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks BENCH_LOGS=$(SIGNOFF_DIR)/bench || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks BENCH_LOGS=$(SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
 signoff-eco: final eco
 	status=0; \
 	signoff run signoff/dpe_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks-eco ECO_BENCH_LOGS=$(ECO_SIGNOFF_DIR)/bench || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco ECO_BENCH_LOGS=$(ECO_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
 # specification lock and design description

@@ -1,34 +1,60 @@
-# Hand-off views of the final layout: abstract LEF, SPEF, SDC, netlist and GDS, and a Liberty
-# model for each corner, written from constraints without the SDC's driving cells
+# Hand-off views of the final layout: abstract LEF, SPEF, SDC of each mode, netlist and GDS, and a
+# Liberty model for each corner, written from constraints without the SDC's driving cells
 
-.PHONY: views
+.PHONY: views views-base views-eco
 
-VIEW_DIR = $(BUILD)/views
+VIEW_FINAL ?= $(BUILD)/final
+VIEW_DIR ?= $(BUILD)/views
 VIEW_CORNERS = SS TT FF
-VIEW_LAYOUT = $(addprefix $(VIEW_DIR)/$(DESIGN),.lef .spef .sdc)
+VIEW_FUNC_SDC ?= constraints/func.sdc
+VIEW_SHIFT_SDC = constraints/shift.sdc
+VIEW_LAYOUT = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).spef
 
-views: $(VIEW_LAYOUT) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+# Both revisions, each into its own build folder
+views: views-base views-eco
+
+views-base:
+	$(MAKE) --no-print-directory view-files
+
+views-eco: $(ECO_FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory view-files VIEW_FINAL=$(ECO_FINAL) VIEW_DIR=$(ECO_BUILD)/views VIEW_FUNC_SDC=$(ECO_SDC)
+
+.PHONY: view-files
+view-files: $(VIEW_LAYOUT) $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
   $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).gds
 
-$(VIEW_LAYOUT) &: $(BUILD)/final/$(DESIGN).def flow/views.tcl $(FUNC_SDC)
+$(VIEW_LAYOUT) &: $(VIEW_FINAL)/$(DESIGN).def flow/views.tcl
 	@mkdir -p $(VIEW_DIR)
-	@echo "views: LEF, SPEF and SDC, log in $(VIEW_DIR)/layout.log"
-	@VIEW_STEP=layout EXTRACTION_RULES=$(EXTRACTION_RULES) $(PNR) flow/views.tcl > $(VIEW_DIR)/layout.log 2>&1 \
+	@echo "views: LEF and SPEF of $(VIEW_FINAL), log in $(VIEW_DIR)/layout.log"
+	@VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEW_DIR) VIEW_STEP=layout EXTRACTION_RULES=$(EXTRACTION_RULES) $(PNR) flow/views.tcl > $(VIEW_DIR)/layout.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/layout.log; exit 1; }
 
-$(VIEW_DIR)/no_driving_cell.sdc: $(FUNC_SDC)
+# Each mode's constraints in a session of its own
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_FUNC_SDC) flow/views.tcl
+	@VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEW_DIR) VIEW_STEP=sdc VIEW_MODE=func VIEW_MODE_SDC=$(VIEW_FUNC_SDC) $(PNR) flow/views.tcl > $(VIEW_DIR)/sdc_func.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/sdc_func.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_SHIFT_SDC) flow/views.tcl
+	@VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEW_DIR) VIEW_STEP=sdc VIEW_MODE=shift VIEW_MODE_SDC=$(VIEW_SHIFT_SDC) $(PNR) flow/views.tcl > $(VIEW_DIR)/sdc_shift.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/sdc_shift.log; exit 1; }
+
+# The kit has one extraction rule set, so each corner's SPEF is the one extraction.
+$(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DIR)/$(DESIGN).spef
+	cp $< $@
+
+$(VIEW_DIR)/no_driving_cell.sdc: $(VIEW_FUNC_SDC) $(VIEW_FINAL)/$(DESIGN).def
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/no_driving_cell.sdc flow/views.tcl
-	@echo "views: Liberty at $*, log in $(VIEW_DIR)/timing_$*.log"
-	@VIEW_STEP=timing VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/no_driving_cell.sdc $(PNR) flow/views.tcl \
+	@echo "views: Liberty of $(VIEW_FINAL) at $*, log in $(VIEW_DIR)/timing_$*.log"
+	@VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEW_DIR) VIEW_STEP=timing VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/no_driving_cell.sdc $(PNR) flow/views.tcl \
 	  > $(VIEW_DIR)/timing_$*.log 2>&1 || { tail -n 20 $(VIEW_DIR)/timing_$*.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).def
+$(VIEW_DIR)/$(DESIGN).v: $(VIEW_FINAL)/$(DESIGN).def
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).v $@
+	cp $(VIEW_FINAL)/$(DESIGN).v $@
 
-$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(VIEW_DIR)/$(DESIGN).gds: $(VIEW_FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@

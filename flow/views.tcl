@@ -1,12 +1,12 @@
 # Hand-off views of the final layout
 #
-# VIEW_STEP layout writes the abstract LEF, the SPEF, the SDC and the netlist. VIEW_STEP timing
-# writes the Liberty model of one corner, each corner in a session of its own, since with several
+# VIEW_STEP layout writes the abstract LEF and the SPEF, sdc the constraints of one mode, and timing
+# the Liberty model of one corner. Each corner gets a session of its own, since with several
 # corners loaded the fast model takes the slow clock-to-output and hides hold at the level above.
 
 source flow/common.tcl
 
-set folder $::env(BUILD)/views
+set folder $::env(VIEW_DIR)
 file mkdir $folder
 set_thread_count $::env(FLOW_THREADS)
 read_lef $::env(TECH_LEF)
@@ -18,7 +18,7 @@ if {$::env(VIEW_STEP) eq "layout"} {
   foreach lib $::env(LIBS_SS) {
     read_liberty $lib
   }
-  read_db $::env(BUILD)/final/$::env(DESIGN).odb
+  read_db $::env(VIEW_FINAL)/$::env(DESIGN).odb
 
   write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN).lef
 
@@ -26,17 +26,25 @@ if {$::env(VIEW_STEP) eq "layout"} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $folder/$::env(DESIGN).spef
 
-  # Functional constraints with the clocks propagated, budgets resolved against the tree
+} elseif {$::env(VIEW_STEP) eq "sdc"} {
+  foreach lib $::env(LIBS_SS) {
+    read_liberty $lib
+  }
+  read_db $::env(VIEW_FINAL)/$::env(DESIGN).odb
+  read_spef $folder/$::env(DESIGN).spef
+
+  # One mode's constraints with the clocks propagated, budgets resolved against the tree
   set ::clock_tree_built 1
-  read_constraints 0
+  set ::env(SCAN_ENABLE_FREE) 0
+  read_sdc $::env(VIEW_MODE_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -digits 4 $folder/$::env(DESIGN).sdc
+  write_sdc -digits 4 $folder/$::env(DESIGN)_$::env(VIEW_MODE).sdc
 } else {
   set corner $::env(VIEW_CORNER)
   foreach lib $::env(LIBS_$corner) {
     read_liberty $lib
   }
-  read_db $::env(BUILD)/final/$::env(DESIGN).odb
+  read_db $::env(VIEW_FINAL)/$::env(DESIGN).odb
   read_spef $folder/$::env(DESIGN).spef
 
   # The model's arcs must not include the driving cell of the block's own SDC, which the level

@@ -23,7 +23,7 @@ own-checks: clock-check vt-share scan-shift reset-x latency floorplan-final
 
 # Clock trees, one session for each mode and corner
 CHECK_MODES = func shift
-CHECK_CORNERS = SS FF
+CHECK_CORNERS = SS TT FF
 mode_sdc = constraints/$(1).sdc
 open_gates_shift = test_mode scan_en
 CLOCK_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_$(mode)_$(corner).tsv))
