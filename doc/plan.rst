@@ -895,7 +895,7 @@ period.
      - ``cpl_*``
      - ``clk``
      - 400 ps
-     - 500 ps on the inputs, 400 ps on ``cpl_ready``
+     - 500 ps, ``cpl_ready`` included
    * - Read and translation request
      - ``req_*``
      - ``clk``
@@ -915,7 +915,7 @@ period.
      - ``desc_*``
      - ``clk``
      - 400 ps, west edge
-     - 500 ps, south edge
+     - 500 ps, south edge, readies included
    * - Register ring
      - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
@@ -950,14 +950,21 @@ moving the 196 descriptor pins lengthens their nets by about the width of the
 corner region. We expect a few hundred cells to be added or moved there, and few
 on the completion inputs, whose register sits next to its pins.
 
-As built (run e1), ``flow/eco.tcl`` holds every clock-tree cell and net, puts the
-196 pins on every second M5 track of the south edge from the southwest corner,
-moves each pin's port buffer below its pin and reroutes only the nets it touched.
-Repair on extracted wires then added two hold buffers and resized one cell, so 199
-instances changed. The output stage turned out less compact than planned (about 80
-of the 192 data registers sit along the south edge near x = 160 um), but the 500 ps
-budget still leaves +80 ps on the data outputs. The binding ECO path is
-``desc_ready`` into the enable of the output slice's clock gate, at +12 ps at SS.
+As built, ``flow/eco.tcl`` holds every clock-tree cell and net, puts the 196 pins
+on every second M5 track of the south edge from the southwest corner, in the bit
+order of the west row, and reroutes only the nets it touched. The port buffers
+stay where they are, at most about 40 um from their new pins. Repair on extracted
+wires then aims 10 ps past zero for setup and 6 ps for hold.
+
+The first ECOs (runs e1 and e2) started from a base that was closed to its own
+budgets, and the ECO then had to win back up to 100 ps on ``desc_ready``. On the
+base that followed the clock-gate change, that path missed by 41 ps at SS: the
+head gate of the output slice is clocked 300 ps before the mean register arrival
+that the budgets count from, and the ECO may not touch the tree. Since both
+revisions are delivered from one frozen RTL, the layout flow now closes the base
+to the ECO's budgets (``FUNC_SDC`` is the ECO's functional constraints), which are
+the tighter of the two, while each revision signs off at its own. The ECO then
+moves only the pins and their wires, plus the few cells that its repair resizes.
 
 Integration requirements
 ------------------------

@@ -111,3 +111,33 @@ this folder.
      - 0 (sign-off routing check)
      - 91,397 standard cells
      - 13,641 cells, 54.1% of free area
+   * - ``t4`` margins, first layout of the new RTL
+     - 06b87b4 (clock-gate test enable), flow of 6291a7d
+     - GDS and ECO; sign-off slack of both revisions, own clock check
+     - +42.5 (sign-off); ECO -40.7
+     - 0; ECO -58.1
+     - +5.8 (sign-off)
+     - \-
+     - 0
+     - 91,894 standard cells
+     - 13,662 cells, 54.2% of free area
+   * - ``t5`` base closed to the ECO's budgets, repair on extracted wires
+     - 06b87b4, flow of da3e421
+     - GDS and ECO; sign-off slack of both revisions, own clock check
+     - +50.0 (sign-off); ECO +38.7
+     - 0
+     - +5.0 (sign-off), both revisions
+     - \-
+     - 0
+     - \-
+     - \-
+   * - ``t6`` hold repaired to 8 ps
+     - 06b87b4, flow of 4486fd0
+     - GDS and ECO; sign-off slack of both revisions, own clock check, views
+     - +50.0 (sign-off); ECO +41.0
+     - 0
+     - +6.4 (sign-off), both revisions
+     - \-
+     - 0
+     - 91,346 standard cells
+     - \-
