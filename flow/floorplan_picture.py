@@ -2,10 +2,15 @@
 
 import argparse
 import fnmatch
+import os
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from lef_classes import lef_macros
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -17,21 +22,9 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # Cell sizes and classes
-sizes = {}
-classes = {}
-for path in args.lef:
-    macro = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif macro and words[:1] == ["CLASS"]:
-                classes.setdefault(macro, " ".join(words[1:]).rstrip(" ;"))
-            elif macro and words[:1] == ["SIZE"]:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif words == ["END", macro]:
-                macro = None
+macros = lef_macros(args.lef)
+sizes = {name: macro["size"] for name, macro in macros.items() if macro["size"]}
+classes = {name: macro["class"] or "" for name, macro in macros.items()}
 
 # DEF up to the nets
 text = []

@@ -1,8 +1,8 @@
-"""CLASS of each MACRO in LEF files."""
+"""CLASS and SIZE of each MACRO in LEF files."""
 
 
-def lef_classes(paths):
-    classes = {}
+def lef_macros(paths):
+    macros = {}
     for path in paths:
         macro = None
         with open(path) as lef:
@@ -10,8 +10,15 @@ def lef_classes(paths):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
-                elif macro and words[:1] == ["CLASS"]:
-                    classes[macro] = " ".join(words[1:]).rstrip(" ;")
+                    macros.setdefault(macro, {"class": None, "size": None})
+                elif macro and words[:1] == ["CLASS"] and macros[macro]["class"] is None:
+                    macros[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif macro and words[:1] == ["SIZE"]:
+                    macros[macro]["size"] = (float(words[1]), float(words[3]))
                 elif macro and words[:2] == ["END", macro]:
                     macro = None
-    return classes
+    return macros
+
+
+def lef_classes(paths):
+    return {name: macro["class"] for name, macro in lef_macros(paths).items()}
