@@ -26,7 +26,7 @@ remove_fillers
 # Extracted wires
 #
 # Global-route estimates read the clock wires a few ps apart from extraction, and the hold of a
-# scan input between two gated subtrees rests on that difference alone: in run r5's trial the
+# scan input between two gated subtrees rests on that difference alone: in trial t5 the
 # worst such path went from +7.9 ps on the estimates to +3.0 ps at sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
