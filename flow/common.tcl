@@ -316,3 +316,27 @@ proc legalize_and_clear {stage cells ports} {
   }
   puts "$stage: [llength $cells] cells legalized, wires of $cleared of [dict size $nets] nets cleared"
 }
+
+# Repair on a routed layout: propagated clocks, the hold buffers that the platform bars, the
+# routing layers, the clock tree held as it is and the fill taken out
+proc prepare_routed_repair {stage} {
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(PLACE_DONT_USE)
+  unset_dont_use $::env(ROUTE_HOLD_CELLS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  freeze_clock_tree $stage
+  remove_fillers
+}
+
+# Detailed route at the router's thread count, then fill
+proc route_and_fill {drc_report} {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set_thread_count $::env(FLOW_THREADS)
+
+  filler_placement $::env(ROUTE_FILL_CELLS)
+  global_connect
+  check_placement
+}

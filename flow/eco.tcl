@@ -19,17 +19,10 @@ set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $::env(ECO_SDC)
 source $::env(SET_RC_TCL)
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
-set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use $::env(ROUTE_HOLD_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Frozen clock tree
-freeze_clock_tree eco
-
-remove_fillers
+prepare_routed_repair eco
 
 # Edits under incremental global routing
 set base_state [snapshot]

@@ -14,14 +14,7 @@ set ::clock_tree_built 1
 set ::env(PORT_HOLD_MARGIN) $::env(ROUTE_PORT_HOLD_MARGIN)
 read_constraints 1
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use $::env(ROUTE_HOLD_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-freeze_clock_tree repair
-remove_fillers
+prepare_routed_repair repair
 
 # Extracted wires
 #
@@ -47,15 +40,7 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(ROUTE_HOLD
 legalize_and_clear repair [changed_cells $route_state] {}
 global_route -end_incremental
 
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-
-# Fill
-filler_placement $::env(ROUTE_FILL_CELLS)
-global_connect
-check_placement
+route_and_fill $folder/drc.rpt
 
 save_stage repair
 

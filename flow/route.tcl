@@ -116,16 +116,8 @@ if {$antennas > 0} {
   check_antennas -report_file $folder/antenna_after.rpt
 }
 
-# Detailed route
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-
-# Fill
-filler_placement $::env(ROUTE_FILL_CELLS)
-global_connect
-check_placement
+# Detailed route and fill
+route_and_fill $folder/drc.rpt
 
 save_stage route
 
