@@ -1,0 +1,436 @@
+Nukualofa-DPE integration notes
+===============================
+
+These notes are for the chip team that places ``dpe`` at the top level. The block
+is one flat hard macro in ASAP7, L-shaped, with the northeast quarter of its
+bounding box left free for the PCIe transaction-layer block. Two revisions are
+delivered from one frozen RTL: the base, with the descriptor interface on the
+west edge, and the ECO, with that interface on the west half of the south edge
+and longer budgets on the completion and descriptor ports. Everything else is the
+same in both, pin for pin. Figures below come from runs r5 (base) and e3 (ECO),
+whose layouts the release runs r6 and e4 rebuilt, unless a row names another run.
+
+Outline and views
+-----------------
+
+The die is 310.284 x 206.82 um, with the notch at x = 155.142 um and
+y = 103.41 um (bounding box 64,173 um\ :sup:`2`, L 48,130 um\ :sup:`2`). The
+abstract LEF's size is the bounding box. Its obstructions cover the L alone, on
+every layer from the device layers to M9, so the notch is free for the
+transaction-layer block and the top reaches the block only at its pins. The
+signal pins are on M4 and M5 at the die edge, and the supply pins are the block's
+own M8 and M9 straps.
+
+``make views`` writes, for each revision, into ``build/dpe/views/`` (base) and
+``build/dpe_eco/views/`` (ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dpe.lef``
+     - Abstract: outline, pins, obstructions
+   * - ``dpe_SS.lib``, ``dpe_TT.lib``, ``dpe_FF.lib``
+     - Timing models, each written in its own session from the functional
+       constraints without the block's driving cells
+   * - ``dpe_SS.spef``, ``dpe_TT.spef``, ``dpe_FF.spef``
+     - Parasitics of the final layout. The kit has one extraction rule set, so
+       the three files are the same extraction.
+   * - ``dpe_func.sdc``, ``dpe_shift.sdc``
+     - Constraints of each mode, clocks propagated
+   * - ``dpe.v``
+     - Netlist of the final layout, without fill and tap cells
+   * - ``dpe.gds``
+     - GDS with the standard cells merged. The kit's SRAM macros have no
+       layout, so their cells are empty and the top merges its own.
+
+Pins
+----
+
+Signal pins sit on M4 on the west edge and the west face of the notch, and on M5
+on the north and south edges and the south face of the notch, two tracks apart.
+The tables are printed by ``scripts/pin_table.py`` from each revision's final DEF.
+From and To give the span along the edge: x on the north and south edges and the
+notch's south face, y on the west edge and the notch's west face.
+
+Base revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``db_*``
+     - North
+     - M5
+     - 34
+     - 131.15
+     - 134.32
+   * - ``cpl_*``
+     - Notch, south face
+     - M5
+     - 256
+     - 157.16
+     - 181.64
+   * - ``cpl_*``
+     - Notch, west face
+     - M4
+     - 268
+     - 105.42
+     - 131.53
+   * - ``clk``, ``rst_n``
+     - Notch, west face
+     - M4
+     - 2
+     - 132.64
+     - 132.73
+   * - ``ats_*``
+     - Notch, west face
+     - M4
+     - 76
+     - 133.84
+     - 141.04
+   * - ``invc_*``
+     - Notch, west face
+     - M4
+     - 7
+     - 142.14
+     - 142.72
+   * - ``req_*``
+     - Notch, west face
+     - M4
+     - 77
+     - 143.82
+     - 151.12
+   * - ``scan_*``, ``test_mode``
+     - South
+     - M5
+     - 34
+     - 280.19
+     - 285.37
+   * - ``ring_clk``, ``ring_rst_n``
+     - South
+     - M5
+     - 2
+     - 286.48
+     - 286.57
+   * - ``ring_*``
+     - South
+     - M5
+     - 194
+     - 287.68
+     - 307.21
+   * - ``desc_*``
+     - West
+     - M4
+     - 196
+     - 3.08
+     - 21.80
+
+ECO revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``db_*``
+     - North
+     - M5
+     - 34
+     - 131.15
+     - 134.32
+   * - ``cpl_*``
+     - Notch, south face
+     - M5
+     - 256
+     - 157.16
+     - 181.64
+   * - ``cpl_*``
+     - Notch, west face
+     - M4
+     - 268
+     - 105.42
+     - 131.53
+   * - ``clk``, ``rst_n``
+     - Notch, west face
+     - M4
+     - 2
+     - 132.64
+     - 132.73
+   * - ``ats_*``
+     - Notch, west face
+     - M4
+     - 76
+     - 133.84
+     - 141.04
+   * - ``invc_*``
+     - Notch, west face
+     - M4
+     - 7
+     - 142.14
+     - 142.72
+   * - ``req_*``
+     - Notch, west face
+     - M4
+     - 77
+     - 143.82
+     - 151.12
+   * - ``desc_*``
+     - South
+     - M5
+     - 196
+     - 3.08
+     - 21.80
+   * - ``scan_*``, ``test_mode``
+     - South
+     - M5
+     - 34
+     - 280.19
+     - 285.37
+   * - ``ring_clk``, ``ring_rst_n``
+     - South
+     - M5
+     - 2
+     - 286.48
+     - 286.57
+   * - ``ring_*``
+     - South
+     - M5
+     - 194
+     - 287.68
+     - 307.21
+
+In the ECO the descriptor pins take every second M5 track of the south edge from
+x = 3.1 um, in the bit order of the base's west row. The last 49 of them
+(x = 17.2 to 21.8 um) lie below the south edge of the first translation-cache
+macro, which stands 1.08 um above the die edge. The SRAM abstracts obstruct only
+M1 to M4, so the block reaches these pins on M5 over the macro, and the top
+reaches them from the die edge on M5 with nothing of the block in the way. The
+ECO's global route had no overflow, and the router left no violation there.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - Core clock
+     - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - Asynchronous to ``ring_clk``
+   * - Register ring clock
+     - ``ring_clk``
+     - 4.0 ns (``func``), 10 ns (``shift``)
+     - Asynchronous to ``clk``
+
+Port budgets count from the mean clock arrival at the block's registers, so the
+top balances its launching and capturing registers against that arrival. The
+clock trees' insertion delay and skew on the final layout, from the project's
+clock check (latest arrival at every register and macro clock pin, functional
+mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, earliest (ps)
+     - Insertion, latest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 315.9
+     - 396.4
+     - 33.7
+   * - ``clk``
+     - TT
+     - 216.2
+     - 278.3
+     - 28.6
+   * - ``clk``
+     - FF
+     - 160.7
+     - 213.7
+     - 29.6
+   * - ``ring_clk``
+     - SS
+     - 254.7
+     - 299.1
+     - 11.9
+   * - ``ring_clk``
+     - TT
+     - 179.7
+     - 211.8
+     - 9.3
+   * - ``ring_clk``
+     - FF
+     - 135.6
+     - 161.6
+     - 8.7
+
+The ECO keeps the clock tree as it is, and its clock check gave the same figures
+(the own clock check on the ECO's final layout). In ``shift`` both trees are the same, with every clock gate open.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each is synchronized inside to
+its own clock. Each must be held for at least 16 ``ring_clk`` cycles (64 ns, 64
+``clk`` cycles) with both clocks running. That length covers both synchronizers
+and one round trip of the register handshake between the clock domains.
+
+* ``rst_n`` alone clears every queue context, window, cache entry, pending bit,
+  read tag, staging block and queued invalidation, and then the block clears its
+  memories for 258 ``clk`` cycles. ``db_ready``, ``cpl_ready`` and ``ats_ready``
+  stay low until that ends. The register ring keeps running, and a ring request
+  for this node gets an error response until about 3 ``ring_clk`` cycles after
+  the memories are cleared. The host link's reset must be asserted with
+  ``rst_n``, so that no completion of an earlier read arrives after it.
+* ``ring_rst_n`` alone clears the ring node and the ring half of the register
+  bridge. Traffic on the core ports goes on. A register request in flight gets no
+  response, and the node answers with errors until the core has finished it.
+
+The interface specification (section Clocks and resets) gives the exact edges.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, on inputs and outputs alike, counted
+from the mean clock arrival at the block's registers. Inputs get no hold budget
+(minimum delay 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Base
+     - ECO
+   * - Doorbell
+     - ``db_*``
+     - 450 ps
+     - 450 ps
+   * - Completion
+     - ``cpl_*``
+     - 400 ps
+     - 500 ps, ``cpl_ready`` included
+   * - Read and translation request
+     - ``req_*``
+     - 400 ps
+     - 400 ps
+   * - Invalidation completion
+     - ``invc_*``
+     - 400 ps
+     - 400 ps
+   * - Translation completion and invalidation
+     - ``ats_*``
+     - 400 ps
+     - 400 ps
+   * - Descriptor and flush
+     - ``desc_*``
+     - 400 ps
+     - 500 ps, readies included
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - 1.6 ns of the 4 ns ``ring_clk`` period
+     - 1.6 ns
+   * - Test
+     - ``test_mode``, ``scan_*``
+     - 40% of the 10 ns ``shift`` period
+     - 40%
+
+Both revisions were signed off with at least +10 ps of setup at SS and +5 ps of
+hold at FF in every mode (base +50.0 ps of setup and +6.4 ps of hold, ECO +41.0 ps and +6.4 ps), because flat timing at the top has read
+block hold 4 to 6 ps worse than the block alone.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are supply pins on M8 (horizontal) and M9 (vertical) straps
+1.6 um wide on a 21.6 um pitch. The top connects to the M9 straps from its own
+grid. Inside, the block's grid runs M1 and M2 rails, M5 and M6 straps every
+5.4 um, M7 every 10.8 um and the M8/M9 mesh.
+
+The block's static IR drop is 2.18% on ``VDD`` and 2.27% on ``VSS`` (ECO 2.17% and 2.27%), computed with the grid fed at every M9
+strap. That leaves about 0.7% of the 3% limit for the top's own grid and bumps.
+The figure is an estimate, because the SRAM power is the specification's
+(6 mW a 256x128 macro, 3 mW a 256x64, 2 mW the register file), not a power model.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``scan_en``
+     - 1 shifts every chain and opens every clock gate
+   * - ``test_mode``
+     - 1 bypasses both reset synchronizers, so the reset pins act at the next
+       clock edge
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - Chains 0 to 14, on ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - Chain 15, on ``ring_clk``
+
+Chains 0 to 13 hold 1,216 flops each, chain 14 holds 1,217, and chain 15 holds the
+285 flops of the ring clock domain. The flows stitch the chains by location after
+a first placement. The scan flops have only an inverting output, so each flop
+inverts the data it passes on: chains 14 and 15 hold an odd number of flops and
+return the complement of what was shifted in, the others return it unchanged.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. Capture runs with
+``scan_en`` at 0, where every clock gate follows its functional enable. The
+project's scan check shifts a pattern through every chain of each revision's
+final netlist.
+
+Estimates
+---------
+
+* The SRAM macros have a typical timing view only. Sign-off times paths that touch
+  them with twice the derate of the standard cells (10% in place of 5%), at every
+  corner.
+* The SRAM power is the specification's figure, so the IR drop is an estimate.
+* The GDS holds abstract views of the SRAM macros.
+
+Known weaknesses
+----------------
+
+These are known and open. None of them breaks a check of the sign-off.
+
+* Failed buffer translations are not cached, so every descriptor whose buffer
+  page has no valid translation asks the translation agent again.
+* Programming a queue waits for the output path to drain.
+* An invalidation resends every window request that is in flight.
+* ``req_kind``, ``req_tag`` and ``invc_itag`` have no reset. Each is qualified by
+  its valid, which is reset.
+* The latency figures (8 cycles from doorbell to read request, 7 from completion
+  beat to descriptor) come from isolated probes in the bench, without contention.
+* The bench's sweep covers 64 of the 512 queues.
+* The throughput margin is one read tag: at 36 tags the workload run gives
+  exactly 1.0 descriptor a cycle, 35 tags still give it, and 34 fall short.
+* The 16-cycle bound from the end of an invalidation's flush to its completion was
+  taken from the RTL's behaviour (3 to 7 cycles seen), not derived.
+* The bench sends no register request during the initialization walk, so the
+  walk's gate on the register ring is covered by its check only in principle
+  (see the design review, Findings without a fault).
+* Two mutants survive the sign-off's mutants check (17 and 24). By reading, both
+  leave the ports unchanged; the check itself did not prove them equivalent.
+* In the ECO, 49 descriptor pins lie below the edge of the first cache macro (see
+  Pins).
+* The SRAM timing views are typical only, and their power is the specification's
+  figure.
