@@ -162,7 +162,7 @@ signoff-base: final
 signoff-eco: final eco
 	status=0; \
 	signoff run signoff/dpe_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco ECO_BENCH_LOGS=$(ECO_SIGNOFF_DIR)/bench || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco BENCH_LOGS_ECO=$(ECO_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
 # specification lock and design description

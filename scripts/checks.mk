@@ -92,10 +92,10 @@ eco-count: $(FINAL_DEF) $(ECO_DEF)
 	  --targets $(OWN_TARGETS)
 
 # The own checks again on the ECO revision's layout and netlist, with its instance count
-ECO_BENCH_LOGS ?= build/signoff_eco/bench
+BENCH_LOGS_ECO ?= build/signoff_eco/bench
 own-checks-eco: eco-count
 	$(MAKE) -k own-checks FINAL_DEF=$(ECO_DEF) FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
-	  CHECKS=$(ECO_BUILD)/checks FLOORPLAN_REVISION=eco BENCH_LOGS=$(ECO_BENCH_LOGS)
+	  CHECKS=$(ECO_BUILD)/checks FLOORPLAN_REVISION=eco BENCH_LOGS=$(BENCH_LOGS_ECO)
 
 # Each check once on a bad input of tests/cases, where it must fail
 own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test latency-test eco-count-test
