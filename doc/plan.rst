@@ -954,7 +954,7 @@ As built, ``flow/eco.tcl`` holds every clock-tree cell and net, puts the 196 pin
 on every second M5 track of the south edge from the southwest corner, in the bit
 order of the west row, and reroutes only the nets it touched. The port buffers
 stay where they are, at most about 40 um from their new pins. Repair on extracted
-wires then aims 10 ps past zero for setup and 6 ps for hold.
+wires then aims 10 ps past zero for setup and 8 ps for hold.
 
 The first ECOs (runs e1 and e2) started from a base that was closed to its own
 budgets, and the ECO then had to win back up to 100 ps on ``desc_ready``. On the

@@ -141,3 +141,43 @@ this folder.
      - 0
      - 91,346 standard cells
      - \-
+   * - ``r5`` record run, base
+     - 06b87b4 (freeze, cache fix, clock-gate test enable), flow of aa4d2d4
+     - GDS; whole sign-off PASS (29 checks, 20 faults caught), own checks passed
+     - +50.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,346 standard cells
+     - 13,616 cells, 54.0% of free area
+   * - ``e3`` record run, ECO
+     - 06b87b4, ECO of aa4d2d4 on ``r5``
+     - ECO to GDS; whole sign-off PASS (29 checks), own checks passed
+     - +41.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances added, moved or resized; 196 pins moved
+     - 13,616 cells, 54.0% of free area
+   * - ``r6`` release, base
+     - 06b87b4, flow of 2eb2836
+     - GDS; whole sign-off with the release bars PASS (30 checks, record compared), own checks passed
+     - +50.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,346 standard cells
+     - 13,616 cells, 54.0% of free area
+   * - ``e4`` release, ECO
+     - 06b87b4, ECO of 2eb2836 on ``r6``
+     - ECO to GDS; whole sign-off with the release bars PASS (30 checks, record compared), own checks passed
+     - +41.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances added, moved or resized; 196 pins moved
+     - 13,616 cells, 54.0% of free area
