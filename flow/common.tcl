@@ -340,3 +340,18 @@ proc route_and_fill {drc_report} {
   global_connect
   check_placement
 }
+
+# Setup repair with scan_en held at 0, then hold repair with it free, on the extracted wires of a
+# routed layout; the changed cells alone are legalized and their nets routed again. Setup repair
+# skips its last steps, which may change the clock tree.
+proc repair_routed {stage setup_margin hold_margin} {
+  set scan_enable [get_ports $::env(SCAN_ENABLE)]
+  set state [snapshot]
+  global_route -start_incremental
+  set_case_analysis 0 $scan_enable
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  unset_case_analysis $scan_enable
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ROUTE_HOLD_ARGS)
+  legalize_and_clear $stage [changed_cells $state] {}
+  global_route -end_incremental
+}

@@ -18,7 +18,6 @@ set ::env(PORT_HOLD_MARGIN) $::env(ROUTE_PORT_HOLD_MARGIN)
 set ::env(SCAN_ENABLE_FREE) 1
 read_sdc $::env(ECO_SDC)
 source $::env(SET_RC_TCL)
-set scan_enable [get_ports $::env(SCAN_ENABLE)]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # Frozen clock tree
@@ -75,16 +74,7 @@ read_spef $folder/pins.spef
 report_stage_timing $folder/timing_pins.rpt
 
 # Repair on the extracted wires
-set pins_state [snapshot]
-global_route -start_incremental
-# The last steps of setup repair may change the clock tree, which stays frozen.
-set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
-
-legalize_and_clear eco [changed_cells $pins_state] {}
-global_route -end_incremental
+repair_routed eco $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1

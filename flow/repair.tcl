@@ -13,7 +13,6 @@ file mkdir $folder
 set ::clock_tree_built 1
 set ::env(PORT_HOLD_MARGIN) $::env(ROUTE_PORT_HOLD_MARGIN)
 read_constraints 1
-set scan_enable [get_ports $::env(SCAN_ENABLE)]
 prepare_routed_repair repair
 
 # Extracted wires
@@ -28,17 +27,10 @@ read_spef $folder/route.spef
 report_stage_timing $folder/timing_route.rpt
 
 # Repair
-set route_state [snapshot]
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-set_case_analysis 0 $scan_enable
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_last_gasp
-unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(ROUTE_HOLD_ARGS)
-legalize_and_clear repair [changed_cells $route_state] {}
-global_route -end_incremental
+repair_routed repair $::env(REPAIR_SETUP_MARGIN) $::env(REPAIR_HOLD_MARGIN)
 
 route_and_fill $folder/drc.rpt
 
