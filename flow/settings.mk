@@ -65,9 +65,9 @@ CTS_SETUP_MARGIN = 0
 
 # routing
 ROUTE_HOLD_MARGIN = 5
-# Hold target on the global routes, in ps. In run r4 the worst hold at FF was +0.2 ps on these
-# estimates and +0.7 ps at sign-off, so a target of 8 ps leaves the 5 ps that the hand-off keeps
-# for flat timing at the top, with room for the detailed routes.
+# Hold target on the global routes, in ps. These estimates can read a scan input about 5 ps
+# better than sign-off (trial t5), so the repair stage below sets the final hold margin on
+# extracted wires; this target only keeps that stage's work small.
 ROUTE_GRT_HOLD_MARGIN = 8
 # Extra hold margin at input ports, in ps: run r2 missed by 7.6 ps at the completion port
 # register where global-route estimates gave +0.4 ps.
