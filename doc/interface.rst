@@ -52,6 +52,12 @@ it, in which case that real response is sent.
 The host link's own reset must be asserted together with ``rst_n``, so that
 completions of reads issued before the reset never arrive afterwards.
 
+From the cycle in which a core reset takes effect, which is the cycle in which
+``req_valid`` and ``invc_valid`` fall, ``req_kind``, ``req_tag`` and ``invc_itag``
+read 0 and stay 0 until the first request or Invalidation Completion is offered.
+``req_addr`` and ``req_count`` have no reset and are unknown until the first request.
+Before release 1.1 the three fields had no reset either.
+
 A ring reset alone clears the ring node and the ring half of the register bridge.
 Traffic on the core ports goes on. A register request that was in flight gets no
 response, but the core may still carry it out. After the ring reset the node
@@ -223,7 +229,8 @@ Translation completions and invalidations
        ``ats_ready`` high.
 
 A Translation Completion whose tag has no translation request outstanding is
-dropped and counted in ``ATS_DROPS``. ``ats_ready`` never waits for a read to
+dropped and counted in ``ATS_DROPS``. How an Invalidate Request treats the window
+Translation Requests in flight is given under Invalidation completions. ``ats_ready`` never waits for a read to
 retire. It falls only in reset, in the initialization walk, and while 32
 Invalidate Requests are queued. The engine advertises an Invalidate Queue Depth
 of 32 (encoded as 0), one entry for each ITag, so a host that keeps to the ITag
@@ -260,13 +267,37 @@ Invalidate Requests are processed one at a time in arrival order, and their
 completions leave in that order on this posted port, which never waits for
 ``req_ready``. When a completion leaves:
 
-* no window and no cache entry in the range remains;
+* no window and no cache entry in the range remains, apart from those filled by
+  translation requests sent after the Invalidate Request was taken;
 * every read that was in flight through a page in the range has retired;
 * every descriptor fetched through such a page and not yet delivered has been
   discarded, and its queue, unless stopped on an error, has been rewound to its
   consumed index;
 * every descriptor whose buffer was translated through a cleared cache entry has
   been delivered.
+
+Window Translation Requests are treated by the page that they asked for. A window
+request is in flight from the cycle in which it is offered on ``req`` until its
+Translation Completion is taken. When the engine compares the range with its
+tables, each window request in flight whose page (the ring's IOVA page, as sent in
+``req_addr``) lies in the range is marked stale. Its completion is dropped and the
+request is sent again once the invalidation has released the engine. Every other
+window request in flight is kept: its completion fills its window and wakes its
+queue as usual, also while the invalidation is walking the windows. For example, a
+queue reading ring page 7 with a request in flight for page 8 keeps that request
+when an invalidation covers page 7 alone. The queue is rewound, but page 8 is not
+asked for a second time. A window request that is not yet offered waits until the
+invalidation has released the engine. A completion taken before the compare is
+written before the walk reads any window, so the walk clears it if its page is in
+the range. The compare cannot be seen at the ports, and it comes at least five
+cycles after the Invalidate Request is taken.
+
+A window request of a queue that has been programmed again is dropped whatever
+its page. If a later invalidation's range holds its page while it is still in
+flight, it is sent once more and the answer to that is dropped too.
+
+Before release 1.1 every window request in flight was marked stale, whatever its
+page.
 
 A completion waits only for the reads that are marked stale. These are the reads
 in flight of the queues that the invalidation affects, and the reads that a queue
@@ -495,10 +526,12 @@ Where requests meet
      - Each writes its own 16-bit lane, and a pick reading the word in the cycle
        of a write sees the written lane.
    * - An Invalidate Request against a Translation Completion
-     - A completion taken before the Invalidate Request is written before the
+     - A completion taken before the range compare is written before the
        invalidation's walk starts, so the walk clears it if it is in the range. A
-       completion for a request that the invalidation marked stale is dropped and
-       the translation is requested again.
+       completion for a window or cache request that the compare marked stale
+       (its page is in the range) is dropped and the translation is requested
+       again. The completion of any other window request fills its window, during
+       the walk too.
    * - An Invalidate Request against a read in flight
      - The read is marked stale, its queue is rewound to its consumed index, and
        the completion waits until the read's last beat has arrived.
