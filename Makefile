@@ -9,7 +9,7 @@ include tools/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco ci-setup ci-function ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -151,6 +151,8 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-fix || status=1; \
+	$(MAKE) signoff-eco-fix || status=1; \
 	exit $$status
 
 signoff-base: final
@@ -163,6 +165,25 @@ signoff-eco: final eco
 	status=0; \
 	signoff run signoff/dpe_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco BENCH_LOGS_ECO=$(ECO_SIGNOFF_DIR)/bench || status=1; \
+	exit $$status
+
+# Release 1.1: the functional ECO of each revision, with the proof of its layout against the
+# patched RTL among its own checks
+FIX_SIGNOFF_DIR := build/signoff_fix
+ECO_FIX_SIGNOFF_DIR := build/signoff_eco_fix
+
+signoff-fix: final fix-base
+	status=0; \
+	signoff run signoff/dpe_fix.toml --out $(FIX_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) equiv-fix || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-fix BENCH_LOGS_FIX=$(FIX_SIGNOFF_DIR)/bench || status=1; \
+	exit $$status
+
+signoff-eco-fix: final eco fix-eco
+	status=0; \
+	signoff run signoff/dpe_eco_fix.toml --out $(ECO_FIX_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) equiv-eco-fix || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco-fix BENCH_LOGS_ECO_FIX=$(ECO_FIX_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
 # specification lock and design description
@@ -183,3 +204,30 @@ ci-function:
 ci-equiv: equiv
 
 ci-early: early
+
+# release 1.1: the functional ECO of both revisions
+include flow/fix.mk
+
+# Equivalence of each final layout of the functional ECO with the patched RTL, as make equiv
+# proves the placed base against the frozen RTL: $(1) name, $(2) build folder of the revision
+define equiv_fix
+.PHONY: equiv-$(1)
+equiv-$(1): $(2)/final/$(DESIGN).def $(FIX_STAMPS)/synth.done
+	rm -rf $(2)/equiv
+	mkdir -p $(2)/equiv/in
+	@echo "equiv-$(1): netlist of $(2)/final/$(DESIGN).def against the patched RTL, in $(2)/equiv"
+	@env DEF_FILE=$(2)/final/$(DESIGN).def NETLIST_FILE=$(2)/equiv/final.v $$(EQUIV_NETLIST_RUN) \
+	  > $(2)/equiv/netlist.log 2>&1 || { tail -n 20 $(2)/equiv/netlist.log; exit 1; }
+	$$(DROP_SCAN_OUTPUTS) $(2)/equiv/final.v $(2)/equiv/in/dpe.v dpe scan_out
+	@$$(REFERENCE_RUN) -o $(2)/equiv/in/reference.v --findings $(2)/equiv/in/reference.findings \
+	  $(FIX_RTL_FILES) > $(2)/equiv/reference.log 2>&1 || { tail -n 20 $(2)/equiv/reference.log; exit 1; }
+	cp -r $(FIX_SYNTH_DIR)/stages $(2)/equiv/in/stages
+	@{ cat $$(EQUIV_JOB); \
+	  echo "liberty_files: $$(call yaml_list,$$(EQUIV_LIBS))"; \
+	  echo "threads: $$(THREADS)"; } > $(2)/equiv/job.yaml
+	@cd $$$$(realpath $(2)/equiv) && $$(EQUIV_RUN) job.yaml > run.log 2>&1 \
+	  || { grep -E 'Verdict|difference|diagnosis' $(2)/equiv/run.log | tail -n 20; exit 1; }
+	@grep -E 'Verdict' $(2)/equiv/run.log
+endef
+$(eval $(call equiv_fix,fix,$(FIX_BUILD)))
+$(eval $(call equiv_fix,eco-fix,$(FIX_ECO_BUILD)))

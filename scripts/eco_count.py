@@ -53,54 +53,59 @@ def kind_of(master, classes):
     return "logic"
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--base", required=True, help="DEF of the layout that the ECO starts from")
-parser.add_argument("--eco", required=True, help="DEF of the ECO's layout")
-parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every master in both DEFs")
-parser.add_argument("--targets", required=True)
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="DEF of the layout that the ECO starts from")
+    parser.add_argument("--eco", required=True, help="DEF of the ECO's layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every master in both DEFs")
+    parser.add_argument("--targets", required=True)
+    args = parser.parse_args()
 
-with open(args.targets, "rb") as targets:
-    limit = tomllib.load(targets)["eco"]["changed_instances"]
+    with open(args.targets, "rb") as targets:
+        limit = tomllib.load(targets)["eco"]["changed_instances"]
 
-classes = lef_classes(args.lef)
-base = def_components(args.base)
-eco = def_components(args.eco)
+    classes = lef_classes(args.lef)
+    base = def_components(args.base)
+    eco = def_components(args.eco)
 
-# Each instance is counted once, under the first of added, moved and resized that fits it
-kinds = ("logic", "macro", "tap", "fill")
-changes = ("added", "moved", "resized", "removed", "kept")
-table = {kind: dict.fromkeys(changes, 0) for kind in kinds}
-examples = {kind: [] for kind in kinds}
-for name, (master, x, y, orientation) in eco.items():
-    kind = kind_of(master, classes)
-    if name not in base:
-        change = "added"
-    elif base[name][1:] != (x, y, orientation):
-        change = "moved"
-    elif base[name][0] != master:
-        change = "resized"
-    else:
-        change = "kept"
-    table[kind][change] += 1
-    if change != "kept" and len(examples[kind]) < 5:
-        examples[kind].append(name)
-for name, (master, *_) in base.items():
-    if name not in eco:
-        table[kind_of(master, classes)]["removed"] += 1
+    # Each instance is counted once, under the first of added, moved and resized that fits it
+    kinds = ("logic", "macro", "tap", "fill")
+    changes = ("added", "moved", "resized", "removed", "kept")
+    table = {kind: dict.fromkeys(changes, 0) for kind in kinds}
+    examples = {kind: [] for kind in kinds}
+    for name, (master, x, y, orientation) in eco.items():
+        kind = kind_of(master, classes)
+        if name not in base:
+            change = "added"
+        elif base[name][1:] != (x, y, orientation):
+            change = "moved"
+        elif base[name][0] != master:
+            change = "resized"
+        else:
+            change = "kept"
+        table[kind][change] += 1
+        if change != "kept" and len(examples[kind]) < 5:
+            examples[kind].append(name)
+    for name, (master, *_) in base.items():
+        if name not in eco:
+            table[kind_of(master, classes)]["removed"] += 1
 
-print(f"{'instances':10}" + "".join(f"{change:>10}" for change in changes))
-for kind in kinds:
-    print(f"{kind:10}" + "".join(f"{table[kind][change]:10d}" for change in changes))
-for kind in kinds:
-    if examples[kind] and kind != "fill":
-        print(f"{kind} changed, for example: {', '.join(examples[kind])}")
+    print(f"{'instances':10}" + "".join(f"{change:>10}" for change in changes))
+    for kind in kinds:
+        print(f"{kind:10}" + "".join(f"{table[kind][change]:10d}" for change in changes))
+    for kind in kinds:
+        if examples[kind] and kind != "fill":
+            print(f"{kind} changed, for example: {', '.join(examples[kind])}")
 
-# Fill is removed and placed again around the changed cells, so it is shown and not counted.
-# Taps and macros must stay where they are.
-counted = sum(table[kind][change] for kind in ("logic", "macro") for change in ("added", "moved", "resized"))
-moved_fixed = table["macro"]["moved"] + table["macro"]["removed"] + table["tap"]["moved"] + table["tap"]["removed"]
-verdict = "pass" if counted <= limit and moved_fixed == 0 else "FAIL"
-print(f"eco_count: {counted} instances added, moved or resized, limit {limit}; "
-      f"{moved_fixed} macros or taps moved or removed: {verdict}")
-sys.exit(0 if verdict == "pass" else 1)
+    # Fill is removed and placed again around the changed cells, so it is shown and not counted.
+    # Taps and macros must stay where they are.
+    counted = sum(table[kind][change] for kind in ("logic", "macro") for change in ("added", "removed", "moved", "resized"))
+    moved_fixed = table["macro"]["moved"] + table["macro"]["removed"] + table["tap"]["moved"] + table["tap"]["removed"]
+    verdict = "pass" if counted <= limit and moved_fixed == 0 else "FAIL"
+    print(f"eco_count: {counted} instances added, removed, moved or resized, limit {limit}; "
+          f"{moved_fixed} macros or taps moved or removed: {verdict}")
+    sys.exit(0 if verdict == "pass" else 1)
+
+
+if __name__ == "__main__":
+    main()

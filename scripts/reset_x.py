@@ -1,5 +1,5 @@
 """Testbench that holds both resets for their minimum length from an unknown state, then checks
-that no valid or ready output of the netlist is unknown."""
+that no valid or ready output of the netlist, nor any other output named, is unknown."""
 
 import argparse
 import re
@@ -11,9 +11,10 @@ from netlist import Netlist, kit_models, simulation_copy
 CONTROL = re.compile(r"(_valid|_ready)$")
 
 
-def testbench(netlist, clocks, resets, reset_ns, run_ns):
+def testbench(netlist, clocks, resets, reset_ns, run_ns, also):
     inputs = netlist.port_bits("input")
-    controls = [bit for bit in netlist.port_bits("output") if CONTROL.search(bit)]
+    controls = [bit for bit in netlist.port_bits("output")
+                if CONTROL.search(bit) or also and re.match(also, bit)]
     lines = ["`timescale 1ns/1ps", "module reset_x_tb;"]
     for name, (kind, width, high, low) in netlist.ports.items():
         vector = f"[{high}:{low}] " if width else ""
@@ -64,6 +65,7 @@ parser.add_argument("--clock", action="append", required=True, help="NAME=PERIOD
 parser.add_argument("--reset", action="append", required=True, help="active-low reset inputs")
 parser.add_argument("--reset-ns", type=float, required=True, help="the minimum reset length")
 parser.add_argument("--run-ns", type=float, required=True, help="time checked after the reset ends")
+parser.add_argument("--also", default="", help="more outputs to check, as a pattern of their names")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -78,7 +80,7 @@ for name in [clock for clock, _ in clocks] + args.reset:
     if name not in netlist.ports or netlist.ports[name][0] != "input":
         sys.exit(f"reset_x: {args.top} has no input {name}")
 
-bench_text, controls = testbench(netlist, clocks, args.reset, args.reset_ns, args.run_ns)
+bench_text, controls = testbench(netlist, clocks, args.reset, args.reset_ns, args.run_ns, args.also)
 if not controls:
     sys.exit(f"reset_x: {args.top} has no valid or ready outputs")
 print(f"reset_x: {len(controls)} control outputs: {' '.join(controls)}")

@@ -1,0 +1,100 @@
+# Release 1.1: a functional ECO on both routed revisions
+#
+# The RTL and bench changes are patches in eco/, applied to a copy of rtl/, tb/ and sim/. The
+# patched RTL is synthesized as the 1.0 RTL is, and a script copies the logic that changed onto
+# each routed revision, which is then placed, routed and repaired where it changed.
+
+FIX_SOURCE = build/fix/src
+FIX_PATCHES = $(sort $(wildcard eco/*.patch))
+FIX_COPIED = $(sort $(wildcard rtl/*.v tb/* sim/*.v))
+FIX_RTL_FILES = $(addprefix $(FIX_SOURCE)/,$(RTL_FILES))
+FIX_SYNTH_DIR = build/fix/synth
+FIX_SYNTH_NETLIST = $(FIX_SYNTH_DIR)/dpe.v
+FIX_STAMPS = build/fix/stamps
+$(shell mkdir -p $(FIX_STAMPS))
+export $(filter FIX_%,$(.VARIABLES))
+
+.PHONY: fix fix-source fix-synth fix-base fix-eco
+
+fix: fix-base fix-eco
+fix-source: $(FIX_STAMPS)/source.done
+fix-synth: $(FIX_STAMPS)/synth.done
+
+$(FIX_RTL_FILES): $(FIX_STAMPS)/source.done
+
+$(FIX_STAMPS)/source: $(FIX_COPIED) $(FIX_PATCHES) FORCE
+	$(call content_stamp,$(FIX_PATCHES))
+
+$(FIX_STAMPS)/source.done: $(FIX_STAMPS)/source
+	rm -rf $(FIX_SOURCE).new
+	mkdir -p $(FIX_SOURCE).new
+	cp -r rtl tb sim $(FIX_SOURCE).new/
+	@for patch in $(FIX_PATCHES); do \
+	  echo "fix: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(FIX_SOURCE).new < $$patch || exit 1; \
+	done
+	mkdir -p $(FIX_SOURCE)
+	rsync -rc --delete $(FIX_SOURCE).new/ $(FIX_SOURCE)/
+	rm -rf $(FIX_SOURCE).new
+	touch $@
+
+# synthesis of the patched RTL, as make synth does for the frozen RTL
+$(FIX_SYNTH_NETLIST): $(FIX_STAMPS)/synth.done
+
+$(FIX_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
+
+$(FIX_STAMPS)/synth.done: $(FIX_STAMPS)/synth
+	rm -rf $(FIX_SYNTH_DIR).run
+	mkdir -p $(FIX_SYNTH_DIR).run
+	@echo "fix synth: running, log in $(FIX_SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) $(FIX_SYNTH_DIR).run $(SYNTH_SDC) $(FIX_RTL_FILES) > $(FIX_SYNTH_DIR).run/synth.log 2>&1 \
+	  || { tail -n 30 $(FIX_SYNTH_DIR).run/synth.log; exit 1; }
+	mkdir -p $(FIX_SYNTH_DIR)
+	rsync -rc --delete $(FIX_SYNTH_DIR).run/ $(FIX_SYNTH_DIR)/
+	rm -rf $(FIX_SYNTH_DIR).run
+	touch $@
+
+# One revision: $(1) name, $(2) folder of the revision, $(3) final folder of the routed start
+define fix_revision
+fix-$(1): $(2)/final/$(DESIGN).def $(2)/final/$(DESIGN).gds $(2)/final/$(DESIGN).png
+
+$$(eval $$(call folder_hash,$(2)/patch,flow/fix_patch.py $(3)/$(DESIGN).v $(FIX_SYNTH_NETLIST), \
+  LIBS_SS FIX_IGNORE_PORTS,inputs))
+$(2)/patch/edits.tcl: $(2)/patch/inputs.sha256
+	@echo "fix $(1): patch, report in $$(@D)/patch.rpt"
+	@python3 flow/fix_patch.py --routed $(3)/$(DESIGN).v --new $(FIX_SYNTH_NETLIST) --liberty $(LIBS_SS) \
+	  --top $(DESIGN) --ignore-ports $(FIX_IGNORE_PORTS) --tcl $$@.new --report $$(@D)/patch.rpt
+	@mv $$@.new $$@
+
+$$(eval $$(call folder_hash,$(2)/final,flow/fix.tcl $(FLOW_SCRIPTS) $(3)/$(DESIGN).odb $(2)/patch/edits.tcl $(FUNC_SDC), \
+  $(filter-out FLOW_THREADS,$(COMMON_VARS)) LIBS_FF EXTRACTION_RULES PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER FUNC_SDC \
+  ROUTE_HOLD_ARGS $(filter-out ROUTE_THREADS,$(filter ROUTE_% FIX_%,$(.VARIABLES))),inputs))
+$(2)/final/$(DESIGN).def: $(2)/final/inputs.sha256
+	@echo "fix $(1): running, log in $$(@D)/fix.log"
+	@start=$$$$(date +%s); status=0; \
+	env FIX_START=$(3)/$(DESIGN).odb FIX_FINAL=$$(@D) FIX_EDITS=$(2)/patch/edits.tcl \
+	  $(PNR) flow/fix.tcl > $$(@D)/fix.log 2>&1 || status=$$$$?; \
+	echo "fix $(1): $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee -a $$(@D)/fix.log; \
+	exit $$$$status
+
+$$(eval $$(call folder_hash,$(2)/final,flow/gds_merge.py $(2)/final/$(DESIGN).def, \
+  TECH_LEF SC_LEFS MACRO_LEFS SC_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH PYTHON_EXE,gds))
+$(2)/final/$(DESIGN).gds: $(2)/final/gds.sha256
+	@echo "fix $(1): GDS, log in $$(@D)/gds.log"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(2)/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $$@ > $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
+
+$$(eval $$(call folder_hash,$(2)/final,flow/picture.tcl $(2)/final/$(DESIGN).def, TECH_LEF SC_LEFS MACRO_LEFS,picture))
+$(2)/final/$(DESIGN).png: $(2)/final/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(abspath $(2)/final/$(DESIGN).def) PICTURE_PNG=$$(abspath $$@) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $$(@D)/picture.log 2>&1
+endef
+
+$(eval $(call fix_revision,base,$(FIX_BUILD),$(BUILD)/final))
+$(eval $(call fix_revision,eco,$(FIX_ECO_BUILD),$(ECO_BUILD)/final))
+
+# The routed starts, written with their DEFs
+$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).def ;
+$(ECO_FINAL)/$(DESIGN).odb $(ECO_FINAL)/$(DESIGN).v: $(ECO_FINAL)/$(DESIGN).def ;
