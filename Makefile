@@ -186,6 +186,14 @@ signoff-eco-fix: final eco fix-eco
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco-fix BENCH_LOGS_ECO_FIX=$(ECO_FIX_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
+# Surviving mutants of the 1.0 sign-off, compared with the RTL at the ports of the unit around
+# each (scripts/mutant_proof.sh). Mutant 17 must prove equivalent, and a mutant of the same
+# line that does change the ports must fail.
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash scripts/mutant_proof.sh 17
+	! bash scripts/mutant_proof.sh 17-b0
+
 # specification lock and design description
 lock:
 	signoff run signoff/dpe.toml --only lock,design --out build/signoff_lock -j $(THREADS)
