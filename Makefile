@@ -9,7 +9,7 @@ include tools/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-function-fix ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -208,6 +208,10 @@ ci-setup:
 
 ci-function:
 	signoff run signoff/dpe.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff_ci -j $(THREADS)
+
+# the bench of release 1.1 on the patched copy
+ci-function-fix: fix-source
+	signoff run signoff/dpe_fix.toml --only lock,design,bench --out build/signoff_ci_fix -j $(THREADS)
 
 ci-equiv: equiv
 
