@@ -9,6 +9,28 @@ west edge, and the ECO, with that interface on the west half of the south edge
 and longer budgets on the completion and descriptor ports. Everything else is the
 same in both, pin for pin. Figures below come from runs r5 (base) and e3 (ECO),
 whose layouts the release runs r6 and e4 rebuilt, unless a row names another run.
+Release 1.1 changes both revisions' logic by a functional ECO (see Release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 adds two revisions, made by a functional ECO on the routed databases
+of 1.0: ``dpe-fix`` from the base and ``dpe-eco-fix`` from the I/O ECO. Each keeps
+its 1.0 revision's outline, pins, port budgets, clock trees and macros, and the
+place of every cell but 19 that it removes. It adds 54 cells. At the ports two
+things change:
+
+* ``req_kind``, ``req_tag`` and ``invc_itag`` are 0 after a core reset (see
+  Resets), where 1.0 left them unknown until the first request.
+* An Invalidate Request sends again only the window Translation Requests in flight
+  whose page lies in its range, so the link sees fewer Translation Requests after
+  an invalidation and the windows of untouched queues fill sooner.
+
+Nothing else changes at the ports: the pin shapes and places, the timing budgets,
+the reset lengths and every other rule of the interface specification are those of
+1.0. The views of the 1.1 revisions must still be taken from their own folders,
+since the logic behind the request ports changed. A top built on a 1.0 revision
+takes the matching 1.1 revision without moving a wire.
 
 Outline and views
 -----------------
@@ -299,7 +321,10 @@ and one round trip of the register handshake between the clock domains.
   stay low until that ends. The register ring keeps running, and a ring request
   for this node gets an error response until about 3 ``ring_clk`` cycles after
   the memories are cleared. The host link's reset must be asserted with
-  ``rst_n``, so that no completion of an earlier read arrives after it.
+  ``rst_n``, so that no completion of an earlier read arrives after it. From
+  release 1.1, ``req_kind``, ``req_tag`` and ``invc_itag`` read 0 from the cycle
+  in which ``req_valid`` and ``invc_valid`` fall until the first request or
+  Invalidation Completion.
 * ``ring_rst_n`` alone clears the ring node and the ring half of the register
   bridge. Traffic on the core ports goes on. A register request in flight gets no
   response, and the node answers with errors until the core has finished it.
@@ -354,8 +379,11 @@ from the mean clock arrival at the block's registers. Inputs get no hold budget
      - 40%
 
 Both revisions were signed off with at least +10 ps of setup at SS and +5 ps of
-hold at FF in every mode (base +50.0 ps of setup and +6.4 ps of hold, ECO +41.0 ps and +6.4 ps), because flat timing at the top has read
-block hold 4 to 6 ps worse than the block alone.
+hold at FF in every mode (base +50.0 ps of setup and +6.4 ps of hold, ECO +41.0 ps
+and +6.4 ps). These are hand-off margins that the block keeps for the top's own
+parasitics and clock arrival at its pins, which the block's sign-off cannot see.
+No run of this project has measured how far flat timing at the top moves the
+block's paths.
 
 Power
 -----
@@ -415,9 +443,6 @@ These are known and open. None of them breaks a check of the sign-off.
 * Failed buffer translations are not cached, so every descriptor whose buffer
   page has no valid translation asks the translation agent again.
 * Programming a queue waits for the output path to drain.
-* An invalidation resends every window request that is in flight.
-* ``req_kind``, ``req_tag`` and ``invc_itag`` have no reset. Each is qualified by
-  its valid, which is reset.
 * The latency figures (8 cycles from doorbell to read request, 7 from completion
   beat to descriptor) come from isolated probes in the bench, without contention.
 * The bench's sweep covers 64 of the 512 queues.
@@ -428,8 +453,10 @@ These are known and open. None of them breaks a check of the sign-off.
 * The bench sends no register request during the initialization walk, so the
   walk's gate on the register ring is covered by its check only in principle
   (see the design review, Findings without a fault).
-* Two mutants survive the sign-off's mutants check (17 and 24). By reading, both
-  leave the ports unchanged; the check itself did not prove them equivalent.
+* Of the mutants that survive the sign-off's mutants check, 17 is proved
+  equivalent by the equivalence checker at the ports of the unit around it, not at
+  the top. Mutant 24 changes what ``dpe_fetch`` writes back into a queue's context;
+  no test shows it at the ports yet (see the design review, R25).
 * In the ECO, 49 descriptor pins lie below the edge of the first cache macro (see
   Pins).
 * The SRAM timing views are typical only, and their power is the specification's

@@ -60,8 +60,8 @@ what = "unread_input"
 names = ["ats_addr[0]", "ats_addr[1]", "ats_addr[2]", "ats_addr[3]", "ats_addr[4]", "ats_addr[5]", "ats_addr[6]", "ats_addr[7]", "ats_addr[8]", "ats_addr[9]", "ats_addr[10]", "ats_addr[11]"]
 reason = "translations and Invalidate Requests name 4 KB pages, so the interface defines only ats_addr[63:12]; the byte offset bits are part of the link's message format and carry nothing"
 
-# Hand-off margins. Flat timing at the top has read block hold 4 to 6 ps worse than the
-# block alone, so the block keeps 5 ps of hold at FF and 10 ps of setup at SS in every mode.
+# Hand-off margins, kept for the top's own parasitics and clock arrival at the pins, which the
+# block's sign-off cannot see: 5 ps of hold at FF and 10 ps of setup at SS in every mode.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
