@@ -72,12 +72,12 @@
       "+test=rings",
       "+test=neighbours,sweep",
       "+test=bunched",
-      "+test=inval,unaffected,unaffected_held",
-      "+test=invq",
+      "+test=inval,unaffected,unaffected_held,window_kept",
+      "+test=invq,window_stale",
       "+test=errors",
       "+test=backpressure,held_table",
       "+test=program,held_program,program_fill",
-      "+test=resets,reset_edge",
+      "+test=resets,reset_edge,reset_fields",
       "+test=reset_min,scan_mode,scan_traffic +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
