@@ -270,8 +270,10 @@ gates' test enable is an RTL change after the freeze, made for R18.
        scan shift through every chain of both final netlists
      - Fixed
    * - R19
-     - Hold at FF was +0.7 ps on the signed-off base (a tracker scan input), and
-       flat timing at the top reads block hold 4 to 6 ps worse.
+     - Hold at FF was +0.7 ps on the signed-off base (a tracker scan input). The
+       top's flat timing sees other parasitics and clock arrivals at the pins, so
+       a block with under 1 ps of hold can fail hold at integration (how far
+       was not measured here).
      - Serious
      - Goals of +5 ps hold at FF and +10 ps setup at SS for both revisions. A
        repair stage on the extracted wires of the routed layout aims at 8 ps of
@@ -313,6 +315,148 @@ gates' test enable is an RTL change after the freeze, made for R18.
      - The floorplan check on the ECO layout (pin sides and keep-outs); the ECO's
        routing with no violation
      - Reason stated
+
+   * - R24
+     - The integration notes and the sign-off settings gave the hand-off margin
+       as flat timing at the top reading block hold 4 to 6 ps worse. No run of
+       the project measured that.
+     - Minor
+     - Stated as the hand-off margins that the block keeps for the top's own
+       parasitics and clock arrival, with no measured figure.
+     - The integration notes (Port budgets) and ``signoff/dpe_common.toml``
+     - Fixed in 1.1
+   * - R25
+     - Mutants 17 and 24 were judged equivalent at the ports by reading only.
+     - Minor
+     - 17 proved equivalent by the equivalence checker at the ports of its unit
+       (the core reset synchronizer, both initialization walks and the busy
+       terms). 24 is not equivalent at the ports of ``dpe_fetch``: it changes the
+       window slot written back into the context. See the release 1.1 table.
+     - ``make mutant-proofs`` (17, and a same-line mutant that must fail)
+     - 17 proved; 24 see below
+   * - R26
+     - Control survivors 99, 100, 108 and 109 had no better test.
+     - Minor
+     - New tests: ``program_fill`` (a fill that meets the purge of a reprogrammed
+       queue, 99) and ``held_table`` (a waiting translation request that becomes
+       the lowest while the request port is full, 109). 100 only delays another
+       queue's pick by two cycles, which the interface does not bound, and 108 is
+       equivalent (the error engine and stage 7 of the same queue exclude each
+       other), so both stay listed with these reasons.
+     - Mutants check of ``dpe-fix`` and ``dpe-eco-fix``
+     - 99 and 109 caught
+   * - R27
+     - After a failed wait in the bench, some tests ended on a null handle and the
+       later checks of that run were lost.
+     - Minor
+     - A failed wait ends its test with a failure that names the test and the
+       step, and the run goes on to its next test. A wait that timed out under
+       Verilator had not been reported at all, because of a loop exit that it
+       reads differently; that loop now ends on a flag.
+     - A run with a fetch stage held off in a scratch copy of the RTL: every test
+       of the run reported, no crash
+     - Fixed in 1.1
+
+Review of the release 1.1 change
+--------------------------------
+
+Before any RTL of release 1.1 was written, its second change (window requests kept
+through an unrelated invalidation) was reviewed against the interface and the plan
+by a reviewer who had no part in it. The review worked a window request for the
+next page of an affected queue, one issued during the walk, one that completes in
+the walk's cycle and one for a queue that is programmed again, and more cases
+besides. The change as proposed let fills land during the walk and gave a walk clear
+that meets a fill no rule; the fix below went into the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 26 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - E1
+     - A completion taken just before the range compare fills a window after the
+       walk has read it, so the walk misses it and a stale translation survives
+       the Invalidation Completion.
+     - Serious
+     - None needed in the RTL, which keeps the 1.0 order: a fill taken before the
+       compare lands before the walk's first read, which waits for it, and from
+       the compare on a matching completion is dropped. The specification now
+       says so (Invalidation completions).
+     - ``window_kept`` and ``window_stale``, with answers released from 0 to 240
+       cycles after the Invalidate Request; the protocol models
+     - Specified
+   * - E2
+     - A failed window completion during the walk must stop its queue, which is a
+       context write while the walk owns both context banks.
+     - Serious
+     - None needed: a failed ring translation parks its table entry until the
+       error engine has written the stop, and that engine does not start while
+       the walk owns the banks, so ``ats_ready`` never waits.
+     - ``errors`` (a failed ring translation), by reading of the error engine's
+       start condition
+     - Reason stated
+   * - E3
+     - A walk clear in the cycle of a fill to the same bank: with the fill winning
+       the bank, a matching window of another queue stays valid after the
+       invalidation.
+     - Serious
+     - The walk goes back and reads the address again when a clear meets a fill
+       in the same pair of banks (``clear_lost`` in the walk). The proposal's
+       other fix, the clear winning and the fill dropped, would have cost the
+       fill's queue a translation latency at its next page (the review's F3).
+     - ``window_kept`` (an answer released at every offset from 0 to 31 cycles
+       after the take; without the fix it fails at offset 12); the pipeline model
+     - Fixed
+   * - E4
+     - A fill that lands between the walk's read of its entry and the clear is
+       cleared with the old entry, so an out-of-range translation is lost.
+     - Minor
+     - Kept: it needs a fill within three cycles of the walk's visit to its own
+       word, the queue is affected anyway and asks for the page again when it
+       reaches it, and no stale translation can result. The plan states it.
+     - By reading; the pipeline model
+     - Reason stated
+   * - E5
+     - "In flight" was not defined for a request held in the request port's
+       output slice, which cannot wait.
+     - Minor
+     - A window request is in flight from the cycle it is offered on ``req``
+       until its completion is taken, and one not yet offered waits for the
+       release.
+     - ``window_kept``, ``held_table``
+     - Specified
+   * - E6
+     - The compare needs each request's IOVA page, and the order between a drop
+       by programming and a later stale mark was not stated.
+     - Minor
+     - The table entry keeps the page that it sent. A request dropped by
+       programming and later marked stale is sent once more and its answer
+       dropped; this costs one request and changes no window.
+     - ``window_stale`` (a queue programmed again with its request in flight)
+     - Specified
+   * - E7
+     - The fetch rules that the change relies on (one window request a queue,
+       when the next page is asked for, a miss with the table full) were not
+       written.
+     - Minor
+     - Given in the interface and the plan.
+     - ``held_table``, ``cold``
+     - Specified
+   * - E8
+     - Change 1: the fields stay 0 only if the output register loads them with
+       valid words alone.
+     - Minor
+     - The slice loads its register only with a request (or from its skid
+       register), and the bench checks each port's fields from reset until its
+       first transfer.
+     - ``reset_fields``, on RTL and both final netlists, and the four-state reset
+       simulation of both netlists
+     - Fixed
 
 Findings without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -175,7 +175,12 @@ and no contention. Cycle 1 is the cycle after the doorbell is taken.
 The path takes 7 cycles, so the bound has 2 cycles of margin. A stage that
 placed timing forces us to split can take one of them. A window that misses in
 cycle 5 asks for its translation and drops the pick. The window fill sets the
-queue pending again, so a queue is never left waiting without a wake-up.
+queue pending again, so a queue is never left waiting without a wake-up. A queue
+has at most one window translation request outstanding. The next page's window is
+asked for in cycle 7 of any read of the queue while that window is not held. When
+the eight-entry request table is full, a miss drops the pick and sets the queue
+pending again, so it is picked again, and a read goes ahead without asking for the
+next page.
 
 Two rules keep the pick safe (P1 and P2 in the design review). First, the pick
 skips every queue that has a pick in cycles 4 to 6 or a fetch-index write still
@@ -369,7 +374,10 @@ Invalidations are processed one at a time, in arrival order.
    consumed index is written.
 2. The range is compared with every tracker entry, staging block and outstanding
    translation request. A matching translation request is marked stale, and its
-   completion is dropped and the translation asked for again.
+   completion is dropped and the translation asked for again. A window request
+   matches by the IOVA page that it sent, which its table entry keeps. Window
+   requests that do not match stay outstanding, and their fills may land during
+   step 3 (see Release 1.1).
 3. Both context banks and all windows are walked, two queues a cycle (256
    cycles). A queue is affected if one of its windows, in-flight reads or staged
    blocks matches. Its matching windows are cleared, its in-flight reads and
@@ -965,6 +973,67 @@ revisions are delivered from one frozen RTL, the layout flow now closes the base
 to the ECO's budgets (``FUNC_SDC`` is the ECO's functional constraints), which are
 the tighter of the two, while each revision signs off at its own. The ECO then
 moves only the pins and their wires, plus the few cells that its repair resizes.
+
+Release 1.1: functional ECO
+---------------------------
+
+Release 1.1 changes the logic of both signed-off revisions without rebuilding
+them. ``req_kind``, ``req_tag`` and ``invc_itag`` are cleared by the core reset, so
+a top that reads them without their valids, and the chip's four-state checks, see
+0 after reset. An Invalidate Request now asks again only for the window
+translations in flight whose page lies in its range. The others complete and fill
+their windows as usual, so an invalidation no longer adds a Translation Request
+for every queue whose next page was on its way. The protocol models already
+worked this way.
+
+Once window fills can land while the walk of step 3 runs, the walk meets them in
+the window banks. The banks have one port, and the walk reads an address, compares
+two cycles later and clears the matching entries a cycle after that. Three cases
+are possible:
+
+* A fill in the cycle of a walk read. The read waits for a cycle, as in 1.0.
+* A fill in the cycle of a walk clear, in the same pair of banks. The fill wins its
+  bank, so the clear may be lost, and the walk goes back and reads that address
+  again. Reading it again changes nothing else, because the rewind, the stale
+  marks and the pending bit only repeat. At most eight requests are outstanding
+  and none is sent while the invalidation holds the engine, so the walk goes back
+  at most eight times.
+* A fill between the walk's read of an entry and its clear. The clear writes over
+  the fill if the old entry matched. Such a fill is never in the range (a matching
+  request was marked stale at the compare, and a fill taken before the compare is
+  written before the walk reads), so only a translation is lost. Its queue is
+  affected anyway, so it is rewound and woken, and it asks for the page again
+  when it reaches it. This case costs one translation latency and needs a fill to
+  land within three cycles of the walk's visit to its own word.
+
+A fill that arrives in the compare's own cycle sees the stale marks of the cycle
+before, so a matching fill can still be written then. It lands before the walk's
+first read, which waits for it, and the walk clears it.
+
+A window request of a queue that was programmed again keeps its drop mark. If a
+later invalidation's range holds its page, the request is sent once more and that
+answer is dropped too. This costs one request and changes no window.
+
+The changes are a patch to the frozen RTL and bench (``eco/``), which make applies
+to a copy of the sources in ``build/fix/src``. The patched RTL is synthesized as the
+frozen RTL is. The ECO script (``flow/fix_patch.py``) simulates the routed netlist
+and the new synthesis on the same random values of every register, input and
+macro output and lists the register inputs, macro and clock-gate pins and outputs
+whose values differ. Each is then rectified inside its old logic cone, where
+possible by replacing one net or one pin with a net that the layout already has or
+with one new gate, or by tying off the pins through which a removed term enters
+the cone. Otherwise the cone of the new synthesis is copied down to nets that the
+layout has. The SMT solver proves every rectification and every cut against the
+new synthesis before it is taken, and the routed cells that no longer drive
+anything are removed. ``flow/fix.tcl`` then places the new cells beside the cells
+that they connect to, routes the changed nets again under incremental global
+routing and repairs on extracted wires, with the clock tree, macros, outline and
+pins frozen.
+
+On both revisions the ECO changes 29 register inputs (the seven kind and tag bits
+of the request slice, the five ITag bits, the eight retry bits of the translation
+request table and the nine bits of the walk address) with 54 cells added and 19
+removed, and no repair was needed. The run records give the figures.
 
 Integration requirements
 ------------------------
