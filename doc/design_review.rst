@@ -330,10 +330,17 @@ gates' test enable is an RTL change after the freeze, made for R18.
      - Minor
      - 17 proved equivalent by the equivalence checker at the ports of its unit
        (the core reset synchronizer, both initialization walks and the busy
-       terms). 24 is not equivalent at the ports of ``dpe_fetch``: it changes the
-       window slot written back into the context. See the release 1.1 table.
-     - ``make mutant-proofs`` (17, and a same-line mutant that must fail)
-     - 17 proved; 24 see below
+       terms). 24 is not equivalent at the ports of ``dpe_fetch``: after a read
+       that the shadow index cut short, it changes which window slot a miss
+       fills. A directed sequence (a three-page ring, the request table held full,
+       page 0 invalidated after a short read, then page 2) showed one more
+       Translation Request for page 2 with the mutant, and an invalidation of
+       page 2 that affects the queue without it. The interface leaves the choice
+       of slot free and both outcomes meet it, so no test can fail the mutant;
+       it stays listed with this reason.
+     - ``make mutant-proofs`` (17, and a same-line mutant that must fail); the
+       sequence for 24 in a scratch bench, not kept
+     - 17 proved; 24 listed
    * - R26
      - Control survivors 99, 100, 108 and 109 had no better test.
      - Minor

@@ -455,8 +455,11 @@ These are known and open. None of them breaks a check of the sign-off.
   (see the design review, Findings without a fault).
 * Of the mutants that survive the sign-off's mutants check, 17 is proved
   equivalent by the equivalence checker at the ports of the unit around it, not at
-  the top. Mutant 24 changes what ``dpe_fetch`` writes back into a queue's context;
-  no test shows it at the ports yet (see the design review, R25).
+  the top. Mutant 24 changes which window slot a miss fills after a read that the
+  shadow index cut short. A directed sequence showed that it can change the
+  ports (one more Translation Request, and an invalidation that then affects the
+  queue or not), but both behaviours are allowed, since the interface leaves the
+  choice of slot to the design (see the design review, R25).
 * In the ECO, 49 descriptor pins lie below the edge of the first cache macro (see
   Pins).
 * The SRAM timing views are typical only, and their power is the specification's

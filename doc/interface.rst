@@ -293,8 +293,9 @@ the range. The compare cannot be seen at the ports, and it comes at least five
 cycles after the Invalidate Request is taken.
 
 A window request of a queue that has been programmed again is dropped whatever
-its page. If a later invalidation's range holds its page while it is still in
-flight, it is sent once more and the answer to that is dropped too.
+its page. If an invalidation's range holds its page while it is still in flight,
+before or after the programming, it may be sent once more, and the answer to that
+is dropped too.
 
 Before release 1.1 every window request in flight was marked stale, whatever its
 page.

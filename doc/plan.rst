@@ -463,7 +463,10 @@ request slot and the invalidation queue, with error beats and ring programming.
 The pipeline model fires one rule a clock cycle. It holds the doorbell port, the
 pick, cycles 4 to 6, one context bank and one window bank with their arbitration,
 the tags, the staging blocks and the consumed-index update, with only the stalls
-and bypasses stated here.
+and bypasses stated here. For release 1.1 it also holds each queue's window
+translation request, whose fill may land during the invalidation's walk and wins
+the window bank, and the walk's read, compare and clear, which goes back after a
+clear lost to a fill.
 
 Together they check that a tag is reused only when the link owes it no beat, that
 every delivered descriptor is the expected one read through a live translation,
@@ -483,17 +486,24 @@ these.
      - States
      - Result
    * - Message model, three event budgets (errors, invalidations, programming)
-     - 4.6 to 8.3 million each
+     - 4.9 to 8.9 million each
      - Pass
    * - Pipeline model
-     - 2.3 million
+     - 5.0 million
      - Pass
-   * - Six runs, each with one rule of this plan broken
-     - 0.3 to 770 thousand
+   * - Seven runs, each with one rule of this plan broken, among them the walk
+       that does not go back after a clear lost to a fill
+     - 0.4 to 275 thousand
      - Each fails as intended
 
 Rules M1 and M2 (Errors) and P1 and P2 (Fetch path) come from counterexamples of
-the models as first written, and the design review lists them. The document
+the models as first written, and the design review lists them. The figures are
+those of ``make model`` on the models of release 1.1. Two things of the RTL are
+simpler in the models. After a clear lost to a fill, the RTL finishes the walk
+reads already issued and reads them again, where the model drops them; both end
+the same, because a second visit only repeats the first. A request that an
+invalidation marked stale and programming then dropped is sent once more in the
+RTL and its answer dropped, where the model does not send it. The document
 Protocol models gives the sizes, the runs and a bench test for each
 counterexample.
 

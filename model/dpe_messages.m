@@ -35,7 +35,7 @@ type
   gen_t: 0..MAXPROG;
   kind_t: enum { BEAT, XCPL, INVREQ };
   link_t: 0..LINK-1;
-  xstale_t: enum { FRESH, STALE_INV, STALE_PROG };
+  xstale_t: enum { FRESH, STALE_INV, STALE_PROG, STALE_PROG_INV };
   phase_t: enum { IDLE, DRAIN, WAIT };
 
   payload_t: record
@@ -102,6 +102,8 @@ type
     q: queue_t;
     page: page_t;
     stale: xstale_t;
+    held: boolean;
+    kept: boolean;
   end;
 
   tracker_t: record
@@ -229,10 +231,15 @@ begin
   return window[q][p % 2].valid & window[q][p % 2].page = p;
 end;
 
+function xreq_live(x: xtag_t): boolean;
+begin
+  return xreq[x].busy & xreq[x].stale != STALE_PROG & xreq[x].stale != STALE_PROG_INV;
+end;
+
 function xreq_for(q: queue_t; p: page_t): boolean;
 begin
   return exists x: xtag_t do
-    xreq[x].busy & xreq[x].q = q & xreq[x].page = p & xreq[x].stale != STALE_PROG
+    xreq_live(x) & xreq[x].q = q & xreq[x].page = p
   end;
 end;
 
@@ -261,6 +268,8 @@ begin
       xreq[x].q := q;
       xreq[x].page := p;
       xreq[x].stale := FRESH;
+      xreq[x].held := false;
+      xreq[x].kept := false;
       -- the translation agent may answer from the mapping it sees now
       hxreq[x].busy := true;
       hxreq[x].epoch := hepoch[q][p];
@@ -306,6 +315,22 @@ begin
   undefine xreq[x].q;
   undefine xreq[x].page;
   undefine xreq[x].stale;
+  undefine xreq[x].held;
+  undefine xreq[x].kept;
+end;
+
+-- a request whose answer was dropped goes out again, but not while an
+-- invalidation holds the engine
+procedure resend_xreq(x: xtag_t);
+begin
+  xreq[x].kept := false;
+  if phase = DRAIN then
+    xreq[x].held := true;
+  else
+    xreq[x].held := false;
+    hxreq[x].busy := true;
+    hxreq[x].epoch := hepoch[xreq[x].q][xreq[x].page];
+  end;
 end;
 
 -- the block being delivered, if it has started and not ended
@@ -581,15 +606,19 @@ ruleset i: link_t do
 
     elsif m.kind = XCPL then
       x := m.xtag;
-      assert xreq[x].busy "translation completion with no request";
+      assert xreq[x].busy & !xreq[x].held "translation completion with no request";
       q := xreq[x].q;
+      cover "window request outside the range fills during an invalidation"
+        xreq[x].kept & phase != IDLE;
       if xreq[x].stale = STALE_PROG then
         clear_xreq(x);
+      elsif xreq[x].stale = STALE_PROG_INV then
+        -- asked once more, and that answer is dropped as well
+        xreq[x].stale := STALE_PROG;
+        resend_xreq(x);
       elsif xreq[x].stale = STALE_INV & !BREAK_STALE then
-        -- dropped and asked again
         xreq[x].stale := FRESH;
-        hxreq[x].busy := true;
-        hxreq[x].epoch := hepoch[q][xreq[x].page];
+        resend_xreq(x);
       else
         window[q][xreq[x].page % 2].valid := true;
         window[q][xreq[x].page % 2].page := xreq[x].page;
@@ -637,6 +666,15 @@ begin
   end;
 end;
 
+ruleset x: xtag_t do
+  rule "held translation request goes out"
+    xreq[x].busy & xreq[x].held & phase != DRAIN
+  ==>
+  begin
+    resend_xreq(x);
+  end;
+end;
+
 rule "skip a discarded block"
   nborder > 0
   & (staging[border[0]].stale | staging[border[0]].failed)
@@ -680,10 +718,17 @@ begin
       if staging[b].q = q & staging[b].page = p then hit := true; end;
     end;
   end;
+  -- only window requests in flight for a page in the range
   for x: xtag_t do
-    if xreq[x].busy then
-      if xreq[x].q = q & xreq[x].page = p & xreq[x].stale = FRESH then
-        xreq[x].stale := STALE_INV;
+    if xreq[x].busy & !xreq[x].held then
+      if xreq[x].q = q & xreq[x].page = p then
+        if xreq[x].stale = FRESH then
+          xreq[x].stale := STALE_INV;
+        elsif xreq[x].stale = STALE_PROG then
+          xreq[x].stale := STALE_PROG_INV;
+        end;
+      elsif xreq[x].stale = FRESH then
+        xreq[x].kept := true;
       end;
     end;
   end;
@@ -769,9 +814,14 @@ ruleset q: queue_t do
         if staging[b].q = q then staging[b].stale := true; end;
       end;
     end;
+    -- a request that was never sent is simply dropped
     for x: xtag_t do
       if xreq[x].busy then
-        if xreq[x].q = q then xreq[x].stale := STALE_PROG; end;
+        if xreq[x].q = q & xreq[x].held then
+          clear_xreq(x);
+        elsif xreq[x].q = q & xreq[x].stale != STALE_PROG_INV then
+          xreq[x].stale := STALE_PROG;
+        end;
       end;
     end;
     for s: slot_t do
@@ -856,8 +906,7 @@ invariant "staged block from a retired translation"
 invariant "queue stranded without a wake-up"
   forall q: queue_t do
     (!ctx[q].stopped & ctx[q].fetch < ctx[q].shadow)
-      -> (ctx[q].pending | exists x: xtag_t do
-            xreq[x].busy & xreq[x].q = q & xreq[x].stale != STALE_PROG end)
+      -> (ctx[q].pending | exists x: xtag_t do xreq_live(x) & xreq[x].q = q end)
   end;
 
 -- progress: with --deadlock-detection stuck, a state where nothing can move

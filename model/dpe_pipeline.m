@@ -6,6 +6,8 @@ const
   NBLK: 2;
   TOTAL: 3;
   MAXREAD: 2;
+  PAGE: 2;
+  NPAGE: 2;
   MAXINV: 1;
 
   -- rules that a counterexample forced; false gives the plan as first written
@@ -15,15 +17,20 @@ const
   MASK_IN_FLIGHT: true;
   RESERVE_AT_PICK: true;
 
+  -- the walk reads an address again after losing its clear to a fill
+  WALK_GOES_BACK: true;
+
 type
   queue_t: 0..NQ-1;
   tag_t: 0..NTAG-1;
   block_t: 0..NBLK-1;
   index_t: 0..TOTAL;
   count_t: 0..MAXREAD;
+  page_t: 0..NPAGE-1;
   lock_t: enum { FREE, FETCH, CONSUME };
   cons_t: enum { CIDLE, CREAD, CWRITE };
   phase_t: enum { IDLE, HOLD, WALK, WAIT };
+  xstate_t: enum { NOREQ, SENT, STALE, HELD };
 
   doorbell_t: record
     valid: boolean;
@@ -59,6 +66,30 @@ type
     stale: boolean;
   end;
 
+  -- old marks a translation of the range asked for before the Invalidate Request
+  window_t: record
+    valid: boolean;
+    page: page_t;
+    old: boolean;
+  end;
+
+  xreq_t: record
+    state: xstate_t;
+    page: page_t;
+    old: boolean;
+  end;
+
+  range_t: record
+    q: queue_t;
+    page: page_t;
+  end;
+
+  walk_t: record
+    valid: boolean;
+    addr: queue_t;
+    match: boolean;
+  end;
+
 var
   -- environment and ghost
   posted: array [queue_t] of index_t;
@@ -76,11 +107,13 @@ var
   st5: stage_t;
   st6: stage_t;
 
-  -- context bank, window bank
+  -- context bank
   ctx: array [queue_t] of context_t;
   lock: array [queue_t] of lock_t;
-  window: array [queue_t] of boolean;
-  xreq: array [queue_t] of boolean;
+
+  -- window bank pair, one entry a queue, and window translation requests
+  window: array [queue_t] of window_t;
+  xreq: array [queue_t] of xreq_t;
 
   -- a fetch-index write that lost the bank
   wq: stage_t;
@@ -96,14 +129,21 @@ var
   cq: queue_t;
   cvalue: index_t;
 
-  -- invalidation
+  -- invalidation, with walk[k] read k cycles ago
   phase: phase_t;
-  walk: queue_t;
+  range: range_t;
+  wnext: 0..NQ;
+  walk: array [1..3] of walk_t;
   tick: boolean;
 
 function min(a: index_t; b: index_t): index_t;
 begin
   if a < b then return a; else return b; end;
+end;
+
+function in_range(q: queue_t; p: page_t): boolean;
+begin
+  return q = range.q & p = range.page;
 end;
 
 procedure clear_stage(var s: stage_t);
@@ -115,6 +155,13 @@ begin
   undefine s.hit;
 end;
 
+procedure clear_walk(var w: walk_t);
+begin
+  w.valid := false;
+  undefine w.addr;
+  undefine w.match;
+end;
+
 procedure clear_block(b: block_t);
 begin
   staging[b].busy := false;
@@ -124,6 +171,32 @@ begin
   staging[b].filled := false;
   staging[b].sent := 0;
   staging[b].stale := false;
+end;
+
+procedure clear_window(q: queue_t);
+begin
+  window[q].valid := false;
+  undefine window[q].page;
+  undefine window[q].old;
+end;
+
+procedure clear_xreq(q: queue_t);
+begin
+  xreq[q].state := NOREQ;
+  undefine xreq[q].page;
+  undefine xreq[q].old;
+end;
+
+-- old is kept only while an invalidation is open
+procedure send_xreq(q: queue_t; p: page_t);
+begin
+  xreq[q].state := SENT;
+  xreq[q].page := p;
+  if phase = IDLE then
+    undefine xreq[q].old;
+  else
+    xreq[q].old := false;
+  end;
 end;
 
 procedure pop_border();
@@ -170,17 +243,31 @@ begin
   return staging[border[0]].sent > 0;
 end;
 
+-- the queue has a read or a staged block in the range
+function staged_in_range(q: queue_t): boolean;
+begin
+  return exists i: block_t do
+    staging[i].busy & staging[i].q = q & in_range(q, staging[i].first / PAGE)
+  end;
+end;
+
 ruleset dbin: 0..NQ; cplin: 0..NTAG; ready: boolean; invin: boolean;
         fillin: 0..NQ; prio: boolean do
 rule "clock"
-  (dbin > 0 -> posted[dbin - 1] < TOTAL)
+  !(phase = HOLD & isundefined(range.q))
+  & (dbin > 0 -> posted[dbin - 1] < TOTAL)
   & (cplin > 0 -> tracker[cplin - 1].busy)
-  & (fillin > 0 -> xreq[fillin - 1])
+  & (fillin > 0 -> (xreq[fillin - 1].state = SENT | xreq[fillin - 1].state = STALE))
   & (invin -> inv_left > 0 & phase = IDLE)
+  -- choices that cannot change the next state are left out
+  & (!ready -> nborder > 0 & !staging[border[0]].stale)
+  & (prio -> (cstate = CWRITE & (wq.valid | st6.valid)) | (cstate = CREAD & st4.valid))
 ==>
 var
   bank_used: boolean;
   wbank_used: boolean;
+  filling: boolean;
+  clearing: boolean;
   q: queue_t;
   b: block_t;
   t: tag_t;
@@ -199,16 +286,76 @@ begin
   end;
   dbwrite := db1;
 
-  -- invalidation walk owns the context bank, one word a cycle
+  -- a stale answer is dropped without a window write
+  filling := false;
+  if fillin > 0 then
+    filling := xreq[fillin - 1].state = SENT;
+  end;
+
+  -- invalidation walk, which owns the context bank
   if phase = WALK then
     bank_used := true;
-    ctx[walk].fetch := ctx[walk].consumed;
-    set_pending[walk] := true;
-    if walk = NQ - 1 then
-      phase := WAIT;
-      undefine walk;
+
+    -- clear, three cycles after the read
+    clearing := false;
+    if walk[3].valid then
+      q := walk[3].addr;
+      if walk[3].match | staged_in_range(q) then
+        assert delivered[q] = ctx[q].consumed "rewind point is not the delivered point";
+        for i: tag_t do
+          if tracker[i].busy then
+            if staging[tracker[i].block].q = q then tracker[i].stale := true; end;
+          end;
+        end;
+        for i: block_t do
+          if staging[i].busy then
+            if staging[i].q = q then staging[i].stale := true; end;
+          end;
+        end;
+        ctx[q].fetch := ctx[q].consumed;
+        set_pending[q] := true;
+      end;
+
+      -- the clear writes the entry whatever a fill has put there since the read
+      if walk[3].match & filling then
+        cover "walk clear lost to a window fill" true;
+        if WALK_GOES_BACK then
+          wnext := q;
+          clear_walk(walk[1]);
+          clear_walk(walk[2]);
+        end;
+      elsif walk[3].match then
+        cover "walk clears a fill that landed after its read"
+          window[q].valid & !in_range(q, window[q].page);
+        clearing := true;
+        clear_window(q);
+      end;
+    end;
+
+    -- compare and shift
+    walk[3] := walk[2];
+    walk[2] := walk[1];
+
+    -- read, held by a fill or by the walk's own clear
+    if !filling & !clearing & wnext < NQ then
+      walk[1].valid := true;
+      walk[1].addr := wnext;
+      walk[1].match := window[wnext].valid & in_range(wnext, window[wnext].page);
+      wnext := wnext + 1;
     else
-      walk := walk + 1;
+      clear_walk(walk[1]);
+    end;
+
+    -- walk done: picks, staging and held requests are released
+    if wnext = NQ & !walk[1].valid & !walk[2].valid & !walk[3].valid then
+      phase := WAIT;
+      undefine wnext;
+      for i: queue_t do
+        if xreq[i].state = HELD then
+          xreq[i].state := SENT;
+          xreq[i].old := false;
+        end;
+      end;
     end;
   end;
 
@@ -223,12 +370,12 @@ begin
   -- stage 6: tag, block, fetch-index write
   if st6.valid then
     q := st6.q;
-    n := min(st6.shadow - st6.fetch, MAXREAD);
+    n := min(min(st6.shadow - st6.fetch, MAXREAD), PAGE - st6.fetch % PAGE);
     if n = 0 then
       lock[q] := FREE;
       clear_stage(st6);
     elsif !st6.hit then
-      if !xreq[q] then xreq[q] := true; end;
+      if xreq[q].state = NOREQ then send_xreq(q, st6.fetch / PAGE); end;
       lock[q] := FREE;
       clear_stage(st6);
     elsif (exists i: tag_t do !tracker[i].busy end)
@@ -277,13 +424,29 @@ begin
     undefine cvalue;
   end;
 
-  -- window fill (writes win over the pick's window read)
+  -- window translation completion; a fill wins the window bank
   if fillin > 0 then
     q := fillin - 1;
-    wbank_used := true;
-    window[q] := true;
-    xreq[q] := false;
-    if FILL_WAKES then set_pending[q] := true; end;
+    if xreq[q].state = STALE then
+      -- sent again once the invalidation releases the engine
+      if phase = HOLD | phase = WALK then
+        xreq[q].state := HELD;
+      else
+        send_xreq(q, xreq[q].page);
+      end;
+    else
+      cover "window fill during the walk" phase = WALK;
+      wbank_used := true;
+      window[q].valid := true;
+      window[q].page := xreq[q].page;
+      if phase = IDLE then
+        undefine window[q].old;
+      else
+        window[q].old := xreq[q].old;
+      end;
+      clear_xreq(q);
+      if FILL_WAKES then set_pending[q] := true; end;
+    end;
   end;
 
   -- stage 5: availability and window check
@@ -310,7 +473,8 @@ begin
     if dbwrite.valid then
       if dbwrite.q = q then st5.shadow := posted[q]; end;
     end;
-    st5.hit := window[q];
+    st5.hit := window[q].valid & window[q].page * PAGE <= ctx[q].fetch
+               & ctx[q].fetch < (window[q].page + 1) * PAGE;
     clear_stage(st4);
   end;
 
@@ -359,7 +523,7 @@ begin
     tracker[t].stale := false;
   end;
 
-  -- staging read and descriptor out; an invalidation stops it at a block boundary
+  -- staging read and descriptor out; stopped at a block boundary until the walk ends
   if nborder > 0 then
     b := border[0];
     if staging[b].stale then
@@ -368,7 +532,7 @@ begin
         pop_border();
       end;
     elsif staging[b].filled & ready & cstate = CIDLE
-          & !(phase = HOLD & staging[b].sent = 0) then
+          & !((phase = HOLD | phase = WALK) & staging[b].sent = 0) then
       q := staging[b].q;
       assert staging[b].first + staging[b].sent = delivered[q] "descriptor out of ring order";
       delivered[q] := delivered[q] + 1;
@@ -387,6 +551,7 @@ begin
   if invin then
     inv_left := inv_left - 1;
     phase := HOLD;
+
     -- picks that have no tag and block yet are cancelled and left pending
     if CANCEL_ON_INVALIDATE then
       if st4.valid then
@@ -407,21 +572,26 @@ begin
     end;
   elsif phase = HOLD & !st4.valid & !st5.valid & !st6.valid & !wq.valid
         & !head_started() & cstate = CIDLE then
-    -- compare: the range covers every ring, so every queue is affected
-    for i: tag_t do
-      if tracker[i].busy then tracker[i].stale := true; end;
-    end;
-    for i: block_t do
-      if staging[i].busy then staging[i].stale := true; end;
-    end;
+    -- compare: only window requests for a page in the range go stale
     for i: queue_t do
-      window[i] := false;
-      assert delivered[i] = ctx[i].consumed "rewind point is not the delivered point";
+      if xreq[i].state = SENT then
+        if in_range(i, xreq[i].page) then xreq[i].state := STALE; end;
+      end;
     end;
     phase := WALK;
-    walk := 0;
+    wnext := 0;
   elsif phase = WAIT
         & forall i: tag_t do !(tracker[i].busy & tracker[i].stale) end then
+    -- completion leaves
+    for i: queue_t do
+      if window[i].valid then
+        assert !(window[i].old & in_range(i, window[i].page))
+          "window holds an invalidated translation at the completion";
+        undefine window[i].old;
+      end;
+      undefine xreq[i].old;
+    end;
+    undefine range;
     phase := IDLE;
   end;
 
@@ -436,6 +606,22 @@ begin
 end;
 end;
 
+-- the Invalidate Request's range, one page of one ring, is chosen before the
+-- next cycle
+ruleset rq: queue_t; rp: page_t do
+rule "range"
+  phase = HOLD & isundefined(range.q)
+==>
+begin
+  range.q := rq;
+  range.page := rp;
+  for i: queue_t do
+    if window[i].valid then window[i].old := in_range(i, window[i].page); end;
+    if xreq[i].state = SENT then xreq[i].old := in_range(i, xreq[i].page); end;
+  end;
+end;
+end;
+
 startstate
 begin
   for q: queue_t do
@@ -446,8 +632,8 @@ begin
     ctx[q].fetch := 0;
     ctx[q].consumed := 0;
     lock[q] := FREE;
-    window[q] := false;
-    xreq[q] := false;
+    clear_window(q);
+    clear_xreq(q);
   end;
   inv_left := MAXINV;
   db1.valid := false;
@@ -466,6 +652,11 @@ begin
   nborder := 0;
   cstate := CIDLE;
   phase := IDLE;
+  undefine range;
+  undefine wnext;
+  for k: 1..3 do
+    clear_walk(walk[k]);
+  end;
   tick := false;
 end;
 
@@ -473,7 +664,8 @@ end;
 invariant "queue stranded without a wake-up"
   forall q: queue_t do
     (ctx[q].fetch < posted[q] & !in_flight(q))
-      -> (pending[q] | xreq[q] | (db1.valid & db1.q = q) | phase = HOLD | phase = WALK)
+      -> (pending[q] | xreq[q].state != NOREQ | (db1.valid & db1.q = q)
+          | phase = HOLD | phase = WALK)
   end;
 
 -- progress: with --deadlock-detection stuttering, a state in which no input

@@ -41,6 +41,10 @@ check() {
   states=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | awk '{print $1}')
   local message
   message=$(grep -E -A2 'error trace for the error' "$log" | tail -1 | sed 's/^[[:space:]]*//')
+  # a cover that no state reached fails the run without a trace
+  if [ -z "$message" ]; then
+    message=$(grep -E '^[[:space:]]*cover .* not hit' "$log" | head -1 | sed 's/^[[:space:]]*//')
+  fi
 
   if [ $status -eq 124 ]; then
     verdict="FAIL (no result within $limit s)"
@@ -76,6 +80,7 @@ check broken_queue_depth       dpe_messages stuck "deadlock" TOTAL=3 MAXINV=2 MA
 check broken_in_flight_mask    dpe_pipeline stuttering "picked twice" MASK_IN_FLIGHT=false
 check broken_fill_wakeup       dpe_pipeline stuttering "stranded" FILL_WAKES=false
 check broken_pick_reservation  dpe_pipeline stuttering "deadlock" RESERVE_AT_PICK=false
+check broken_walk_go_back      dpe_pipeline stuttering "window holds an invalidated translation" WALK_GOES_BACK=false
 
 if [ $failures -ne 0 ]; then
   echo "model: $failures check(s) failed, logs in $out" >&2
