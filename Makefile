@@ -51,17 +51,22 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.done
 $(STAMP_DIR)/synth: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
+# One synthesis: $(1) folder, $(2) RTL files
+define synth_run
+	rm -rf $(1).run
+	mkdir -p $(1).run
+	@echo "synth: running, log in $(1)/synth.log"
+	@$(SYNTH_RUN) $(1).run $(SYNTH_SDC) $(2) > $(1).run/synth.log 2>&1 \
+	  || { tail -n 30 $(1).run/synth.log; exit 1; }
+	@grep -h -E '^(Note|Warning): \[FLOW-04' $(1).run/synth.log || true
+	@cat $(1).run/thresholds.txt
+	mkdir -p $(1)
+	rsync -rc --delete $(1).run/ $(1)/
+	rm -rf $(1).run
+endef
+
 $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth
-	rm -rf $(SYNTH_DIR).run
-	mkdir -p $(SYNTH_DIR).run
-	@echo "synth: running, log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH_RUN) $(SYNTH_DIR).run $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR).run/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR).run/synth.log; exit 1; }
-	@grep -h -E '^(Note|Warning): \[FLOW-04' $(SYNTH_DIR).run/synth.log || true
-	@cat $(SYNTH_DIR).run/thresholds.txt
-	mkdir -p $(SYNTH_DIR)
-	rsync -rc --delete $(SYNTH_DIR).run/ $(SYNTH_DIR)/
-	rm -rf $(SYNTH_DIR).run
+	$(call synth_run,$(SYNTH_DIR),$(RTL_FILES))
 	touch $@
 
 # equivalence of the placed netlist, with scan held off, against the RTL

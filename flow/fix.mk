@@ -45,14 +45,7 @@ $(FIX_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(SYNTH_SDC) too
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
 $(FIX_STAMPS)/synth.done: $(FIX_STAMPS)/synth
-	rm -rf $(FIX_SYNTH_DIR).run
-	mkdir -p $(FIX_SYNTH_DIR).run
-	@echo "fix synth: running, log in $(FIX_SYNTH_DIR)/synth.log"
-	@$(SYNTH_RUN) $(FIX_SYNTH_DIR).run $(SYNTH_SDC) $(FIX_RTL_FILES) > $(FIX_SYNTH_DIR).run/synth.log 2>&1 \
-	  || { tail -n 30 $(FIX_SYNTH_DIR).run/synth.log; exit 1; }
-	mkdir -p $(FIX_SYNTH_DIR)
-	rsync -rc --delete $(FIX_SYNTH_DIR).run/ $(FIX_SYNTH_DIR)/
-	rm -rf $(FIX_SYNTH_DIR).run
+	$(call synth_run,$(FIX_SYNTH_DIR),$(FIX_RTL_FILES))
 	touch $@
 
 # One revision: $(1) name, $(2) folder of the revision, $(3) final folder of the routed start
