@@ -33,3 +33,20 @@ dpe-eco,setup_slack_ns,0.041011
 dpe-eco,synth_cells,75016
 dpe-eco,timed_endpoints,78455
 dpe-eco,wire_length_um,927101
+dpe-fix,bench_bunched_descriptors_per_cycle,1
+dpe-fix,bench_cpl_to_desc_cycles,7
+dpe-fix,bench_db_to_req_cycles,8
+dpe-fix,bench_descriptors_per_cycle,1
+dpe-fix,cell_area_um2,13619.5
+dpe-fix,core_area_um2,63060.7
+dpe-fix,die_area_um2,64172.9
+dpe-fix,excepted_endpoints,4044
+dpe-fix,exceptions,20
+dpe-fix,hold_slack_ns,0.006281
+dpe-fix,max_delays_ns,11
+dpe-fix,period_ns,1
+dpe-fix,power_mw,140.979
+dpe-fix,setup_slack_ns,0.049906
+dpe-fix,synth_cells,74360
+dpe-fix,timed_endpoints,78457
+dpe-fix,wire_length_um,926000
