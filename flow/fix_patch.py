@@ -13,7 +13,6 @@ import copy
 import gzip
 import hashlib
 import itertools
-import os
 import random
 import subprocess
 import re
@@ -362,9 +361,6 @@ def simulate(netlist, cells):
         evaluated += 1
     if evaluated != len(pending):
         stuck = [name for name, count in pending.items() if count > 0][:5]
-        for name in stuck[:2]:
-            master, pins = netlist.instances[name]
-            print(name, master, {pin: (net, net in values) for pin, net in pins.items()}, file=sys.stderr)
         sys.exit(f"fix_patch: {netlist.path}: {len(pending) - evaluated} cells not evaluated "
                  f"(a loop or an undriven net), for example {stuck}")
     return values
@@ -387,15 +383,6 @@ def endpoints(netlist, cells):
     return found
 
 
-# Gates that a resubstitution may add: name, master, function of two inputs
-GATES = [
-    ("and", "AND2x2_ASAP7_75t_R", lambda a, b: a & b),
-    ("or", "OR2x2_ASAP7_75t_R", lambda a, b: a | b),
-    ("nand", "NAND2x1_ASAP7_75t_R", lambda a, b: ~(a & b) & MASK),
-    ("nor", "NOR2x1_ASAP7_75t_R", lambda a, b: ~(a | b) & MASK),
-    ("xor", "XOR2x1_ASAP7_75t_R", lambda a, b: a ^ b),
-    ("xnor", "XNOR2x1_ASAP7_75t_R", lambda a, b: ~(a ^ b) & MASK),
-]
 INVERTER = "INVx1_ASAP7_75t_R"
 TIE_LOW = ("TIELOx1_ASAP7_75t_R", "L")
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_R", "H")
@@ -881,13 +868,6 @@ def resubstitute(routed, cells, values, new, new_values, by_value, root, endpoin
 
 # Formal check of one endpoint with the SMT solver: the logic cone of a net in each netlist,
 # down to registers, input ports and macro outputs, shared by name.
-def smt_term(node):
-    kind = node[0]
-    if kind == "var":
-        return ("pin", node[1])
-    return node
-
-
 class Cones:
     def __init__(self, netlist, cells, tag):
         self.netlist = netlist
@@ -997,10 +977,6 @@ def prove_equal(routed, new, cells, routed_net, new_net, overrides=None):
     text += left.lines + right.lines
     text += [f"(assert (not (= {left_name} {right_name})))", "(check-sat)"]
     result = subprocess.run(["z3", "-in", "-T:120"], input="\n".join(text), capture_output=True, text=True)
-    if os.environ.get("FIX_PATCH_DEBUG") and result.stdout.startswith("sat"):
-        with open(os.environ["FIX_PATCH_DEBUG"], "w") as debug:
-            debug.write("\n".join(text) + "\n(get-model)\n")
-            debug.write("; " + repr(sorted(left.leaves.items())) + "\n")
     answer = result.stdout.strip().splitlines()[:1]
     if answer == ["unsat"]:
         return True
@@ -1027,20 +1003,17 @@ def main():
     parser.add_argument("--prefix", default="fix")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
-
-    parser.add_argument("--tries", type=int, default=12)
     args = parser.parse_args()
-    # An endpoint whose rectification fails its proof is copied from the new netlist; one whose
-    # copy fails is copied again with every cut proved.
-    copies = {}
-    for attempt in range(args.tries):
+
+    # Rectifications and cuts are proved before they are taken, and each endpoint again once it
+    # is built. An endpoint that still fails is copied from the new netlist on a second pass.
+    copies = set()
+    for attempt in range(2):
         wrong = build_patch(args, copies)
         if not wrong:
             return
-        for key in wrong:
-            copies[key] = copies.get(key, 0) + 1
-            how = "copying its cone" if copies[key] == 1 else "copying its cone with every cut proved"
-            print(f"fix_patch: {key} fails its proof; {how}")
+        copies |= set(wrong)
+        print(f"fix_patch: {', '.join(wrong)} fail their proof; copying their cones instead")
     sys.exit(f"fix_patch: the patched netlist still differs at {len(wrong)} endpoints, for example {wrong[:5]}")
 
 
@@ -1105,16 +1078,12 @@ def build_patch(args, copies):
         by_value.setdefault(value, net)
 
     # cost of each new net: 0 where the routed netlist has it, else its cell and the cost of its
-    # inputs, or an inverter where the routed netlist has its complement
+    # inputs. Every match is proved before it is taken.
     cost = {}
     proved = {}
     sys.setrecursionlimit(100000)
 
-    # Every match is proved, and no inverter stands in for a complement that is not.
-    strict = [True]
-
     def proven_match(net, value):
-        """A match by value, proved where the endpoint is built strictly"""
         if value not in by_value:
             return False
         if (net, value) not in proved:
@@ -1128,19 +1097,12 @@ def build_patch(args, copies):
         if proven_match(net, value):
             cost[net] = (0, "match")
             return 0
-        complement = ~value & MASK
         driver = new.driver.get(net)
         if driver is None or cells[new.instances[driver[0]][0]].kind != "logic":
-            if complement in by_value and not strict[0]:
-                cost[net] = (1, "invert")
-                return 1
             sys.exit(f"fix_patch: {net} of the new netlist has no match and no logic driver")
         cost[net] = (10 ** 9, "busy")
         master, pins = new.instances[driver[0]]
         total = 1 + sum(net_cost(pins[pin]) for pin in sorted(cells[master].inputs) if pins.get(pin))
-        if complement in by_value and 1 < total and not strict[0]:
-            cost[net] = (1, "invert")
-            return 1
         cost[net] = (total, "copy")
         return total
 
@@ -1148,7 +1110,6 @@ def build_patch(args, copies):
     added = []
     new_nets = []
     mapped = {}
-    inverter = sorted(name for name, cell in cells.items() if name.startswith("INVx1_") and name.endswith("_R"))[0]
 
     def build(net):
         if net in mapped:
@@ -1162,12 +1123,6 @@ def build_patch(args, copies):
         output = f"{args.prefix}_net_{len(new_nets)}"
         new_nets.append(output)
         mapped[net] = output
-        if how == "invert":
-            routed_values[output] = value
-            routed_check[output] = new_check[net]
-            source = by_value[~value & MASK]
-            added.append((f"{args.prefix}_cell_{len(added)}", inverter, {"A": source, "Y": output}))
-            return output
         routed_values[output] = value
         routed_check[output] = new_check[net]
         name, pin = new.driver[net]
