@@ -181,3 +181,57 @@ this folder.
      - 0 (sign-off routing check)
      - 0 instances added, moved or resized; 196 pins moved
      - 13,616 cells, 54.0% of free area
+   * - ``f1`` functional ECO, first layouts (five tries)
+     - patched RTL of 1cfafd6 on the layout of ``r5``
+     - functional ECO to GDS on the base; the kept try on both revisions
+     - -609.5 (try 1, after repair) to +38.1 (try 5, layout tool's extraction)
+     - 0 in try 5
+     - +8.1 in try 5 (layout tool)
+     - \-
+     - 0
+     - try 1: 600 added, 573 removed; try 5: 54 added, 19 removed
+     - \-
+   * - ``t7`` the layout tool's own netlist update
+     - patched RTL of 1cfafd6 on the layout of ``r5``
+     - stopped on the frozen clock tree before any edit
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``f2`` first whole sign-off of ``dpe-fix``
+     - 1cfafd6, flow of f17b3de; a trial: the patched copy's bench was renewed
+       while it ran, so its checks read the bench of R26 and R27 first and the
+       whole 1.1 bench later
+     - whole sign-off: 30 checks passed, record failed (no row yet); 2 faults caught
+     - +49.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed
+     - 13,619 cells
+   * - ``f3`` record run, ``dpe-fix``
+     - patched RTL of 1cfafd6 and bench of ca8ac3d, ECO of 01fd082 on ``r5``'s layout
+     - whole sign-off PASS (30 checks, 2 faults caught), record written; proof
+       against the patched RTL and own checks passed
+     - +49.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
+   * - ``f4`` record run, ``dpe-eco-fix``
+     - as ``f3``, ECO of 01fd082 on ``e3``'s layout
+     - whole sign-off PASS (29 checks), record written; proof against the patched
+       RTL and own checks passed
+     - +41.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area

@@ -33,6 +33,23 @@ dpe-eco,setup_slack_ns,0.041011
 dpe-eco,synth_cells,75016
 dpe-eco,timed_endpoints,78455
 dpe-eco,wire_length_um,927101
+dpe-eco-fix,bench_bunched_descriptors_per_cycle,1
+dpe-eco-fix,bench_cpl_to_desc_cycles,7
+dpe-eco-fix,bench_db_to_req_cycles,8
+dpe-eco-fix,bench_descriptors_per_cycle,1
+dpe-eco-fix,cell_area_um2,13619.5
+dpe-eco-fix,core_area_um2,63060.7
+dpe-eco-fix,die_area_um2,64172.9
+dpe-eco-fix,excepted_endpoints,4044
+dpe-eco-fix,exceptions,20
+dpe-eco-fix,hold_slack_ns,0.006281
+dpe-eco-fix,max_delays_ns,11
+dpe-eco-fix,period_ns,1
+dpe-eco-fix,power_mw,140.985
+dpe-eco-fix,setup_slack_ns,0.041451
+dpe-eco-fix,synth_cells,74360
+dpe-eco-fix,timed_endpoints,78457
+dpe-eco-fix,wire_length_um,928535
 dpe-fix,bench_bunched_descriptors_per_cycle,1
 dpe-fix,bench_cpl_to_desc_cycles,7
 dpe-fix,bench_db_to_req_cycles,8
