@@ -380,7 +380,9 @@ from the mean clock arrival at the block's registers. Inputs get no hold budget
 
 Both revisions were signed off with at least +10 ps of setup at SS and +5 ps of
 hold at FF in every mode (base +50.0 ps of setup and +6.4 ps of hold, ECO +41.0 ps
-and +6.4 ps). These are hand-off margins that the block keeps for the top's own
+and +6.4 ps), and so were the 1.1 revisions (``dpe-fix`` +49.9 ps and +6.3 ps in
+run f3, ``dpe-eco-fix`` +41.5 ps and +6.3 ps in run f4). These are hand-off margins
+that the block keeps for the top's own
 parasitics and clock arrival at its pins, which the block's sign-off cannot see.
 No run of this project has measured how far flat timing at the top moves the
 block's paths.
@@ -443,6 +445,13 @@ These are known and open. None of them breaks a check of the sign-off.
 * Failed buffer translations are not cached, so every descriptor whose buffer
   page has no valid translation asks the translation agent again.
 * Programming a queue waits for the output path to drain.
+* From release 1.1, a window fill that lands within three cycles of the
+  invalidation walk's visit to its own word, on an entry whose old page was in the
+  range, is cleared with it. The fill is never in the range, so only a translation
+  is lost, and its queue asks for the page again when it reaches it.
+* Control mutants 100 and 108 survive: 100 only delays another queue's pick by two
+  cycles, which the interface does not bound, and 108 is equivalent (see the
+  design review, R26).
 * The latency figures (8 cycles from doorbell to read request, 7 from completion
   beat to descriptor) come from isolated probes in the bench, without contention.
 * The bench's sweep covers 64 of the 512 queues.

@@ -1043,7 +1043,7 @@ pins frozen.
 On both revisions the ECO changes 29 register inputs (the seven kind and tag bits
 of the request slice, the five ITag bits, the eight retry bits of the translation
 request table and the nine bits of the walk address) with 54 cells added and 19
-removed, and no repair was needed. The run records give the figures.
+removed, and no repair was needed (runs f1, f3 and f4).
 
 Integration requirements
 ------------------------
