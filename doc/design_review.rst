@@ -415,7 +415,7 @@ that meets a fill no rule; the fix below went into the RTL patch.
      - The walk goes back and reads the address again when a clear meets a fill
        in the same pair of banks (``clear_lost`` in the walk). The proposal's
        other fix, the clear winning and the fill dropped, would have cost the
-       fill's queue a translation latency at its next page (the review's F3).
+       fill's queue a translation latency at its next page.
      - ``window_kept`` (an answer released at every offset from 0 to 31 cycles
        after the take; without the fix it fails at offset 12); the pipeline model
      - Fixed
