@@ -8,6 +8,16 @@ stage of 479d1d1, bench patch of ca8ac3d). Each wrote its rows of
 ``runs/signoff.csv`` and then ran the proof of its layout against the patched RTL
 and the own checks.
 
+Runs ``f5`` and ``f6`` are the release runs, from a clean checkout of 0bc874c (the
+records' commit) with the locked limits beside it: ``make -k signoff-fix
+signoff-eco-fix THREADS=14 SIGNOFF_ARGS=--release``. The checkout rebuilt the 1.0
+base and I/O ECO from the RTL, then the patched copy, its synthesis and both
+functional ECOs, and the four final DEFs had the MD5s of the runs above
+(``8a7a44f3``, ``0c90fa56``, ``4be7d851``, ``4b8784ea``), the third clean rebuild
+to give them. Run ``f5`` passed as the table below says; run ``f6`` was still going when this record was first written.
+The release bars were not run again for ``dpe`` and ``dpe-eco``: their inputs are
+those of release 1.0, whose runs ``r6`` and ``e4`` passed the bars.
+
 Both records passed every check that applies (30 for ``dpe-fix``, 29 for
 ``dpe-eco-fix``, whose configuration plants no faults), with the margin goals met. The
 ``[frozen]`` check passed with the 19 removed cells listed, and nothing else of the
@@ -83,6 +93,9 @@ The synthesis of the patched RTL has 74,360 cells against 75,016 for the frozen
 RTL. That netlist serves only as the ECO's source and as the sign-off's
 ``files.synth``; the layouts keep the routed 1.0 logic with the patch, 91,381
 standard cells.
+
+``runs/layout_routed_fix.png`` (``make fix-picture``) shows the routed layout of
+``dpe-fix``; the 73 changed cells are too few to tell it from the base's picture.
 
 Not run in these runs: the landing checks (``.ci/run``), which ran in a clean clone
 of their own (see the README).

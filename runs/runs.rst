@@ -235,3 +235,14 @@ this folder.
      - 0 (sign-off routing check)
      - 54 added, 19 removed; 91,381 standard cells
      - 13,619 cells, 54.1% of free area
+   * - ``f5`` release, ``dpe-fix``
+     - clean checkout of 0bc874c, flow and ECO rebuilt from the RTL
+     - whole sign-off with the release bars PASS (31 checks, record 19 of 19
+       compared, 2 faults caught); proof and own checks passed
+     - +49.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
