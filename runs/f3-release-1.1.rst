@@ -14,7 +14,14 @@ signoff-eco-fix THREADS=14 SIGNOFF_ARGS=--release``. The checkout rebuilt the 1.
 base and I/O ECO from the RTL, then the patched copy, its synthesis and both
 functional ECOs, and the four final DEFs had the MD5s of the runs above
 (``8a7a44f3``, ``0c90fa56``, ``4be7d851``, ``4b8784ea``), the third clean rebuild
-to give them. Run ``f5`` passed as the table below says; run ``f6`` was still going when this record was first written.
+to give them. Both gave SIGNOFF PASS with the release bars, every own check and both
+equivalence proofs passed, and make ended with 0 after 126 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dpe-eco-fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
 The release bars were not run again for ``dpe`` and ``dpe-eco``: their inputs are
 those of release 1.0, whose runs ``r6`` and ``e4`` passed the bars.
 

@@ -246,3 +246,14 @@ this folder.
      - 0 (sign-off routing check)
      - 54 added, 19 removed; 91,381 standard cells
      - 13,619 cells, 54.1% of free area
+   * - ``f6`` release, ``dpe-eco-fix``
+     - clean checkout of 0bc874c, as ``f5``
+     - whole sign-off with the release bars PASS (30 checks, record 19 of 19
+       compared); proof and own checks passed
+     - +41.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
