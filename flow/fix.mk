@@ -90,9 +90,8 @@ $(eval $(call fix_revision,eco,$(FIX_ECO_BUILD),$(ECO_BUILD)/final))
 
 # A small picture of the base revision's functional ECO, for the run record
 .PHONY: fix-picture
-fix-picture: $(FIX_BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath runs/layout_routed_fix.png) \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FIX_BUILD)/final/layout_picture.log 2>&1
+fix-picture: $(FIX_BUILD)/final/$(DESIGN).def
+	$(MAKE) --no-print-directory layout-picture LAYOUT_PICTURE_FINAL=$(FIX_BUILD)/final LAYOUT_PICTURE=runs/layout_routed_fix.png
 
 # The routed starts, written with their DEFs
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).def ;

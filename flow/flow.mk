@@ -122,9 +122,11 @@ floorplan-picture: $(BUILD)/final/$(DESIGN).def flow/floorplan_picture.py
 	  --group $(FLOORPLAN_PICTURE_GROUPS) --pins $(FLOORPLAN_PICTURE_PINS) --out doc/layout.png
 
 # A small picture of the routed layout
-layout-picture: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath runs/layout_routed.png) \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/final/layout_picture.log 2>&1
+LAYOUT_PICTURE_FINAL ?= $(BUILD)/final
+LAYOUT_PICTURE ?= runs/layout_routed.png
+layout-picture: $(LAYOUT_PICTURE_FINAL)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_PICTURE_FINAL)/layout_picture.log 2>&1
 
 # Picture of a stage's layout, drawn by OpenROAD from its DEF
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/picture.tcl
