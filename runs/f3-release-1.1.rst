@@ -1,5 +1,5 @@
-f3 to f6: record and release runs of release 1.1
-================================================
+f3 to f10: record and release runs of release 1.1
+=================================================
 
 Runs ``f3`` and ``f4`` are the record runs of the two new revisions, ``make
 signoff-fix`` and ``make signoff-eco-fix`` with ``SIGNOFF_ARGS=--record`` and
@@ -22,8 +22,6 @@ equivalence proofs passed, and make ended with 0 after 126 minutes:
    SIGNOFF PASS dpe-fix: 31 passed; not applicable: antenna, rebuilt, levels
    SIGNOFF PASS dpe-eco-fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
    PASS  record       19 of 19 items passed, 0 s
-The release bars were not run again for ``dpe`` and ``dpe-eco``: their inputs are
-those of release 1.0, whose runs ``r6`` and ``e4`` passed the bars.
 
 Both records passed every check that applies (30 for ``dpe-fix``, 29 for
 ``dpe-eco-fix``, whose configuration plants no faults), with the margin goals met. The
@@ -103,6 +101,34 @@ standard cells.
 
 ``runs/layout_routed_fix.png`` (``make fix-picture``) shows the routed layout of
 ``dpe-fix``; the 73 changed cells are too few to tell it from the base's picture.
+
+Release run of all four revisions
+---------------------------------
+
+Runs ``f7`` to ``f10`` are the release run of all four revisions, from a clean
+checkout of ec41dbb with the locked limits beside it: ``make -k signoff THREADS=14
+SIGNOFF_ARGS=--release``. That commit differs from 0bc874c only in documents, run
+records and the make recipe of the layout pictures. The checkout rebuilt the four
+layouts from the RTL with the same four DEF MD5s, the fourth clean rebuild to give
+them. The sign-off command then gave SIGNOFF PASS with the release bars for
+``dpe`` (``f7``), ``dpe-eco`` (``f8``), ``dpe-fix`` (``f9``) and ``dpe-eco-fix``
+(``f10``) in turn, each with its record compared. Every own check passed after each
+of them, and so did the equivalence proofs of the two 1.1 revisions. make ended with
+0 after 3 h 47 min, of which the four sign-offs took 44 to 52 minutes each, most
+of it in the single-threaded timing audit (``constrained``, ``clocks``, ``sdc``).
+The record check found the figures of ``r5``, ``e3``, ``f3`` and ``f4`` again.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS dpe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpe-fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dpe-eco-fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The faults check caught all 20 faults of release 1.0 in ``f7`` and both faults of
+release 1.1 in ``f9``. The own instance count gave 0 for ``dpe-eco`` and 73 for
+each 1.1 revision, and the four-state reset, the scan shift, the clock check, the
+SLVT share, the latency bounds and the floorplan check passed on all four layouts.
 
 Not run in these runs: the landing checks (``.ci/run``), which ran in a clean clone
 of their own (see the README).

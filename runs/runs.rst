@@ -257,3 +257,47 @@ this folder.
      - 0 (sign-off routing check)
      - 54 added, 19 removed; 91,381 standard cells
      - 13,619 cells, 54.1% of free area
+   * - ``f7`` release 1.1, base
+     - clean checkout of ec41dbb, ``make signoff`` of all four revisions
+     - GDS; whole sign-off with the release bars PASS (30 checks, record 19 of 19
+       compared, 20 faults caught), own checks passed
+     - +50.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,346 standard cells
+     - 13,616 cells, 54.0% of free area
+   * - ``f8`` release 1.1, I/O ECO
+     - clean checkout of ec41dbb, as ``f7``
+     - ECO to GDS; whole sign-off with the release bars PASS (30 checks, record 19
+       of 19 compared), own checks passed
+     - +41.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances added, moved or resized; 196 pins moved
+     - 13,616 cells, 54.0% of free area
+   * - ``f9`` release 1.1, ``dpe-fix``
+     - clean checkout of ec41dbb, as ``f7``
+     - whole sign-off with the release bars PASS (31 checks, record 19 of 19
+       compared, 2 faults caught); proof and own checks passed
+     - +49.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
+   * - ``f10`` release 1.1, ``dpe-eco-fix``
+     - clean checkout of ec41dbb, as ``f7``
+     - whole sign-off with the release bars PASS (30 checks, record 19 of 19
+       compared); proof and own checks passed
+     - +41.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
