@@ -1,7 +1,11 @@
 # Functional mode of the descriptor prefetch engine, in ps and fF
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# The 1.1 GHz grade sets core_period before it reads this file.
+if {![info exists ::core_period]} {
+  set ::core_period 1000
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -99,9 +103,9 @@ set_input_delay {*}$core_side -min 0 [get_ports {test_mode scan_en}]
 # counts its endpoint as constrained. The bounds below replace that timing.
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports ring_rst_n]
-# rst_n reaches only the first stage of the core reset synchronizer. The bound keeps the pin's
-# wire short, and any arrival within it is resolved by the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n reaches only the first stage of the core reset synchronizer. The bound of one core period
+# keeps the pin's wire short, and any arrival within it is resolved by the synchronizer.
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on rst_n: the pin is asynchronous and the synchronizer takes it in any cycle.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n reaches only the first stage of the ring reset synchronizer, bounded to one ring period.
@@ -114,9 +118,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # the far side has synchronized the level that announces them. One core period bounds every wire
 # between the domains, well inside the two synchronizer stages that the words wait for.
 # Core to ring: the response words and the acknowledge, engaged and busy levels.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core: the request words and the request level.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold check into the ring domain: every word is held until the ring side has synchronized it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check into the core domain, for the same reason.
