@@ -46,17 +46,17 @@ SYNTH_SDC := constraints/func.sdc
 
 synth: $(STAMP_DIR)/synth.done
 
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth.done
+$(SYNTH_DIR)/dpe.v: $(STAMP_DIR)/synth.done
 
 $(STAMP_DIR)/synth: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
-# One synthesis: $(1) folder, $(2) RTL files
+# One synthesis: $(1) folder, $(2) RTL files, $(3) constraints (default SYNTH_SDC)
 define synth_run
 	rm -rf $(1).run
 	mkdir -p $(1).run
 	@echo "synth: running, log in $(1)/synth.log"
-	@$(SYNTH_RUN) $(1).run $(SYNTH_SDC) $(2) > $(1).run/synth.log 2>&1 \
+	@$(SYNTH_RUN) $(1).run $(if $(3),$(3),$(SYNTH_SDC)) $(2) > $(1).run/synth.log 2>&1 \
 	  || { tail -n 30 $(1).run/synth.log; exit 1; }
 	@grep -h -E '^(Note|Warning): \[FLOW-04' $(1).run/synth.log || true
 	@cat $(1).run/thresholds.txt
@@ -144,52 +144,102 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 model:
 	bash model/run.sh
 
-# Sign-off of both revisions, one after the other, each followed by the project's own checks,
-# which run whatever the verdict (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# Sign-off of every revision. The five layouts are built first, in one make. The sign-off runs
+# then go side by side, SIGNOFF_PARALLEL at a time with SIGNOFF_PARALLEL_THREADS each, because
+# most of a run is its single-threaded timing audit; each run's output goes to its folder's .log.
+# The proofs and own checks follow, one revision at a time, and run whatever the verdicts
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv).
 SIGNOFF_DIR := build/signoff
 ECO_SIGNOFF_DIR := build/signoff_eco
+FIX_SIGNOFF_DIR := build/signoff_fix
+ECO_FIX_SIGNOFF_DIR := build/signoff_eco_fix
+GRADE_SIGNOFF_DIR := build/signoff_1100
 SIGNOFF_ARGS ?=
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_PARALLEL_THREADS ?= 7
 # The own checks' clock reports and simulations are independent, three at a time
 OWN_CHECK_JOBS ?= 3
 
+# revision: configuration and output folder
+SIGNOFF_REVISIONS = base eco fix eco-fix 1100
+signoff_config_base = signoff/dpe.toml
+signoff_config_eco = signoff/dpe_eco.toml
+signoff_config_fix = signoff/dpe_fix.toml
+signoff_config_eco-fix = signoff/dpe_eco_fix.toml
+signoff_config_1100 = signoff/dpe_1100.toml
+signoff_out_base = $(SIGNOFF_DIR)
+signoff_out_eco = $(ECO_SIGNOFF_DIR)
+signoff_out_fix = $(FIX_SIGNOFF_DIR)
+signoff_out_eco-fix = $(ECO_FIX_SIGNOFF_DIR)
+signoff_out_1100 = $(GRADE_SIGNOFF_DIR)
+
+.PHONY: signoff-layouts $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision) signoff-checks-$(revision))
+
 signoff:
+	$(MAKE) signoff-layouts
 	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-fix || status=1; \
-	$(MAKE) signoff-eco-fix || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
+	  SIGNOFF_THREADS=$(SIGNOFF_PARALLEL_THREADS) || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) signoff-checks-$$revision || status=1; \
+	done; \
 	exit $$status
 
-signoff-base: final
-	status=0; \
-	signoff run signoff/dpe.toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks BENCH_LOGS=$(SIGNOFF_DIR)/bench || status=1; \
-	exit $$status
+signoff-layouts: final eco fix-base fix-eco final-1100
 
-signoff-eco: final eco
-	status=0; \
-	signoff run signoff/dpe_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco BENCH_LOGS_ECO=$(ECO_SIGNOFF_DIR)/bench || status=1; \
-	exit $$status
+# One sign-off run, with no layout rule behind it, so that runs can go side by side
+SIGNOFF_THREADS ?= $(THREADS)
+define signoff_run
+signoff-run-$(1):
+	@echo "signoff $(1): $(signoff_config_$(1)), log in $(signoff_out_$(1)).log"
+	@status=0; \
+	signoff run $(signoff_config_$(1)) --out $(signoff_out_$(1)) -j $$(SIGNOFF_THREADS) $$(SIGNOFF_ARGS) \
+	  > $(signoff_out_$(1)).log 2>&1 || status=1; \
+	echo "signoff $(1): $$$$(grep -E '^SIGNOFF' $(signoff_out_$(1)).log | tail -n 1)"; \
+	exit $$$$status
+endef
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_run,$(revision))))
+
+# The proofs and own checks of each revision
+signoff-checks-base:
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks BENCH_LOGS=$(SIGNOFF_DIR)/bench
+
+signoff-checks-eco:
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco BENCH_LOGS_ECO=$(ECO_SIGNOFF_DIR)/bench
 
 # Release 1.1: the functional ECO of each revision, with the proof of its layout against the
 # patched RTL among its own checks
-FIX_SIGNOFF_DIR := build/signoff_fix
-ECO_FIX_SIGNOFF_DIR := build/signoff_eco_fix
-
-signoff-fix: final fix-base
+signoff-checks-fix:
 	status=0; \
-	signoff run signoff/dpe_fix.toml --out $(FIX_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) equiv-fix || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-fix BENCH_LOGS_FIX=$(FIX_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
 
-signoff-eco-fix: final eco fix-eco
+signoff-checks-eco-fix:
 	status=0; \
-	signoff run signoff/dpe_eco_fix.toml --out $(ECO_FIX_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) equiv-eco-fix || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco-fix BENCH_LOGS_ECO_FIX=$(ECO_FIX_SIGNOFF_DIR)/bench || status=1; \
 	exit $$status
+
+# Release 1.2: the 1.1 GHz grade, proved against the patched RTL as well
+signoff-checks-1100:
+	status=0; \
+	$(MAKE) equiv-1100 || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100 || status=1; \
+	exit $$status
+
+# One revision alone: its layout, its sign-off at THREADS, its proofs and checks
+signoff-base: final
+	status=0; $(MAKE) signoff-run-base || status=1; $(MAKE) signoff-checks-base || status=1; exit $$status
+
+signoff-eco: final eco
+	status=0; $(MAKE) signoff-run-eco || status=1; $(MAKE) signoff-checks-eco || status=1; exit $$status
+
+signoff-fix: final fix-base
+	status=0; $(MAKE) signoff-run-fix || status=1; $(MAKE) signoff-checks-fix || status=1; exit $$status
+
+signoff-eco-fix: final eco fix-eco
+	status=0; $(MAKE) signoff-run-eco-fix || status=1; $(MAKE) signoff-checks-eco-fix || status=1; exit $$status
 
 # Surviving mutants of the 1.0 sign-off, compared with the RTL at the ports of the unit around
 # each (scripts/mutant_proof.sh). Mutant 17 must prove equivalent, and a mutant of the same
@@ -225,11 +275,12 @@ ci-early: early
 # release 1.1: the functional ECO of both revisions
 include flow/fix.mk
 
-# Equivalence of each final layout of the functional ECO with the patched RTL, as make equiv
-# proves the placed base against the frozen RTL: $(1) name, $(2) build folder of the revision
+# Equivalence of each final layout of the patched RTL (both functional ECOs and the 1.1 GHz
+# grade) with that RTL, as make equiv proves the placed base against the frozen RTL: $(1) name,
+# $(2) build folder of the revision, $(3) its synthesis folder, $(4) what builds that synthesis
 define equiv_fix
 .PHONY: equiv-$(1)
-equiv-$(1): $(2)/final/$(DESIGN).def $(FIX_STAMPS)/synth.done
+equiv-$(1): $(2)/final/$(DESIGN).def $(4)
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
 	@echo "equiv-$(1): netlist of $(2)/final/$(DESIGN).def against the patched RTL, in $(2)/equiv"
@@ -238,7 +289,7 @@ equiv-$(1): $(2)/final/$(DESIGN).def $(FIX_STAMPS)/synth.done
 	$$(DROP_SCAN_OUTPUTS) $(2)/equiv/final.v $(2)/equiv/in/dpe.v dpe scan_out
 	@$$(REFERENCE_RUN) -o $(2)/equiv/in/reference.v --findings $(2)/equiv/in/reference.findings \
 	  $(FIX_RTL_FILES) > $(2)/equiv/reference.log 2>&1 || { tail -n 20 $(2)/equiv/reference.log; exit 1; }
-	cp -r $(FIX_SYNTH_DIR)/stages $(2)/equiv/in/stages
+	cp -r $(3)/stages $(2)/equiv/in/stages
 	@{ cat $$(EQUIV_JOB); \
 	  echo "liberty_files: $$(call yaml_list,$$(EQUIV_LIBS))"; \
 	  echo "threads: $$(THREADS)"; } > $(2)/equiv/job.yaml
@@ -246,5 +297,9 @@ equiv-$(1): $(2)/final/$(DESIGN).def $(FIX_STAMPS)/synth.done
 	  || { grep -E 'Verdict|difference|diagnosis' $(2)/equiv/run.log | tail -n 20; exit 1; }
 	@grep -E 'Verdict' $(2)/equiv/run.log
 endef
-$(eval $(call equiv_fix,fix,$(FIX_BUILD)))
-$(eval $(call equiv_fix,eco-fix,$(FIX_ECO_BUILD)))
+$(eval $(call equiv_fix,fix,$(FIX_BUILD),$(FIX_SYNTH_DIR),$(FIX_STAMPS)/synth.done))
+$(eval $(call equiv_fix,eco-fix,$(FIX_ECO_BUILD),$(FIX_SYNTH_DIR),$(FIX_STAMPS)/synth.done))
+
+# release 1.2: the 1.1 GHz speed grade
+include flow/grade.mk
+$(eval $(call equiv_fix,1100,$(GRADE_BUILD),$(GRADE_SYNTH_DIR),))

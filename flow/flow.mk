@@ -6,6 +6,10 @@ endif
 include tools/layout.mk
 include flow/platform.mk
 include flow/settings.mk
+# A speed grade reads its own settings over the base's (make GRADE=1100 STAGE)
+ifdef GRADE
+include flow/settings_$(GRADE).mk
+endif
 
 OPENROAD ?= openroad
 PYTHON ?= python3

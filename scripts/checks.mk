@@ -15,6 +15,7 @@ SRAM_MODELS = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.
 # Resets held for their minimum length, 16 ring_clk cycles (the plan, Resets)
 RESET_MIN_NS = 64
 RESET_RUN_NS = 400
+CORE_PERIOD_NS ?= 1.0
 
 .PHONY: own-checks own-checks-eco own-checks-test clock-check vt-share scan-shift reset-x latency floorplan-final \
   clock-check-test vt-share-test scan-shift-test reset-x-test latency-test eco-count eco-count-test
@@ -24,7 +25,8 @@ own-checks: clock-check vt-share scan-shift reset-x latency floorplan-final
 # Clock trees, one session for each mode and corner
 CHECK_MODES = func shift
 CHECK_CORNERS = SS TT FF
-mode_sdc = constraints/$(1).sdc
+CHECK_FUNC_SDC ?= constraints/func.sdc
+mode_sdc = $(if $(filter func,$(1)),$(CHECK_FUNC_SDC),constraints/$(1).sdc)
 open_gates_shift = test_mode scan_en
 CLOCK_REPORTS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_$(mode)_$(corner).tsv))
 CHECK_SPEF = $(CHECKS)/$(DESIGN).spef
@@ -79,7 +81,7 @@ scan-shift: $(FINAL_NETLIST)
 RESET_X_ALSO ?=
 reset-x: $(FINAL_NETLIST)
 	python3 scripts/reset_x.py --netlist $(FINAL_NETLIST) --top $(DESIGN) --platform $(PLATFORM_DIR) \
-	  --models $(SRAM_MODELS) --clock clk=1.0 --clock ring_clk=4.0 --reset rst_n --reset ring_rst_n \
+	  --models $(SRAM_MODELS) --clock clk=$(CORE_PERIOD_NS) --clock ring_clk=4.0 --reset rst_n --reset ring_rst_n \
 	  --reset-ns $(RESET_MIN_NS) --run-ns $(RESET_RUN_NS) --also '$(RESET_X_ALSO)' --out $(CHECKS)/reset_x
 	$(CHECK_SIM) reset_x_tb -f $(CHECKS)/reset_x/files.f > $(CHECKS)/reset_x/sim.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/reset_x/sim.log; exit 1; }
@@ -180,3 +182,12 @@ reset-x-test:
 	tail -n 4 $(CHECKS)/bad/reset_x/sim.log
 	grep -q 'out_valid is x' $(CHECKS)/bad/reset_x/sim.log
 	@echo "reset-x-test: the check failed, as it must"
+
+# Worst setup path of each class at the slow corner, for the run records (not a check)
+.PHONY: path-classes
+path-classes: $(FINAL_DEF) $(CHECK_SPEF) scripts/path_classes.tcl
+	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIBS="$(LIBS_SS)" CHECK_SDC=$(CHECK_FUNC_SDC) \
+	  CHECK_CORNER=SS CHECK_REPORT=$(CHECKS)/path_classes.txt \
+	  $(CHECK_STA) scripts/path_classes.tcl > $(CHECKS)/path_classes.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/path_classes.log; exit 1; }
+	@cat $(CHECKS)/path_classes.txt
