@@ -9,7 +9,7 @@ include tools/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-function-fix ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-function-fix ci-function-1100 ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -267,6 +267,10 @@ ci-function:
 # the bench of release 1.1 on the patched copy
 ci-function-fix: fix-source
 	signoff run signoff/dpe_fix.toml --only lock,design,bench --out build/signoff_ci_fix -j $(THREADS)
+
+# the bench of release 1.2 at the 1.1 GHz grade's period, on the same patched copy
+ci-function-1100: fix-source
+	signoff run signoff/dpe_1100.toml --only lock,design,bench --out build/signoff_ci_1100 -j $(THREADS)
 
 ci-equiv: equiv
 
