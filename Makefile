@@ -145,10 +145,12 @@ model:
 	bash model/run.sh
 
 # Sign-off of every revision. The five layouts are built first, in one make. The sign-off runs
-# then go side by side, SIGNOFF_PARALLEL at a time with SIGNOFF_PARALLEL_THREADS each, because
-# most of a run is its single-threaded timing audit; each run's output goes to its folder's .log.
-# The proofs and own checks follow, one revision at a time, and run whatever the verdicts
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv).
+# of the four 1.0 and 1.1 revisions then go two at a time, at SIGNOFF_PARALLEL_THREADS each: most
+# of a run is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the
+# machine's 47 GB (run g2), so two fit only at fewer threads. The grade's run follows, beside the
+# proofs and own checks of the first four, which go one revision at a time so that no two makes
+# read the layouts' stage hashes at once. Every check runs whatever the verdicts, and each run's
+# output goes to its folder's .log (SIGNOFF_ARGS=--record renews runs/signoff.csv).
 SIGNOFF_DIR := build/signoff
 ECO_SIGNOFF_DIR := build/signoff_eco
 FIX_SIGNOFF_DIR := build/signoff_fix
@@ -156,12 +158,13 @@ ECO_FIX_SIGNOFF_DIR := build/signoff_eco_fix
 GRADE_SIGNOFF_DIR := build/signoff_1100
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_PARALLEL_THREADS ?= 7
+SIGNOFF_PARALLEL_THREADS ?= 4
 # The own checks' clock reports and simulations are independent, three at a time
 OWN_CHECK_JOBS ?= 3
 
 # revision: configuration and output folder
 SIGNOFF_REVISIONS = base eco fix eco-fix 1100
+SIGNOFF_FIRST = base eco fix eco-fix
 signoff_config_base = signoff/dpe.toml
 signoff_config_eco = signoff/dpe_eco.toml
 signoff_config_fix = signoff/dpe_fix.toml
@@ -176,13 +179,18 @@ signoff_out_1100 = $(GRADE_SIGNOFF_DIR)
 .PHONY: signoff-layouts $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision) signoff-checks-$(revision))
 
 signoff:
-	$(MAKE) signoff-layouts
-	status=0; \
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
+	@start=$$(date +%s); status=0; \
+	$(MAKE) signoff-layouts || exit 1; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_FIRST)) \
 	  SIGNOFF_THREADS=$(SIGNOFF_PARALLEL_THREADS) || status=1; \
-	for revision in $(SIGNOFF_REVISIONS); do \
+	$(MAKE) signoff-run-1100 & grade=$$!; \
+	for revision in $(SIGNOFF_FIRST); do \
 	  $(MAKE) signoff-checks-$$revision || status=1; \
 	done; \
+	wait $$grade || status=1; \
+	$(MAKE) signoff-checks-1100 || status=1; \
+	grep -h -E '^SIGNOFF' $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_out_$(revision)).log) || status=1; \
+	echo "signoff: every revision in $$(( ($$(date +%s) - start) / 60 )) min, status $$status"; \
 	exit $$status
 
 signoff-layouts: final eco fix-base fix-eco final-1100
