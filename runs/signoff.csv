@@ -16,6 +16,23 @@ dpe,setup_slack_ns,0.049957
 dpe,synth_cells,75016
 dpe,timed_endpoints,78455
 dpe,wire_length_um,924566
+dpe-1100,bench_bunched_descriptors_per_cycle,1
+dpe-1100,bench_cpl_to_desc_cycles,7
+dpe-1100,bench_db_to_req_cycles,8
+dpe-1100,bench_descriptors_per_cycle,1
+dpe-1100,cell_area_um2,13654.9
+dpe-1100,core_area_um2,63060.7
+dpe-1100,die_area_um2,64172.9
+dpe-1100,excepted_endpoints,4038
+dpe-1100,exceptions,20
+dpe-1100,hold_slack_ns,0.007365
+dpe-1100,max_delays_ns,11.909
+dpe-1100,period_ns,0.909
+dpe-1100,power_mw,154.611
+dpe-1100,setup_slack_ns,0.02594
+dpe-1100,synth_cells,75003
+dpe-1100,timed_endpoints,78454
+dpe-1100,wire_length_um,927051
 dpe-eco,bench_bunched_descriptors_per_cycle,1
 dpe-eco,bench_cpl_to_desc_cycles,7
 dpe-eco,bench_db_to_req_cycles,8
