@@ -32,6 +32,81 @@ the reset lengths and every other rule of the interface specification are those 
 since the logic behind the request ports changed. A top built on a 1.0 revision
 takes the matching 1.1 revision without moving a wire.
 
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 adds a second speed grade, ``dpe-1100``, with the core clock at
+909 ps. It is the logic of release 1.1 (``dpe-fix``), laid out afresh on the base
+revision's outline and pin plan, so a top built on ``dpe-fix`` takes it without
+moving a wire. Its cells, clock tree and wires are its own, and its views are in
+``build/dpe_1100/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dpe-1100``
+   * - ``clk``
+     - 909 ps at SS (0.63 V, 100 C), hold at FF, 30 ps setup and 8 ps hold
+       uncertainty, 5% OCV
+   * - ``ring_clk``, ``shift``
+     - 4.0 ns and 10 ns, as in 1.0
+   * - Port budgets
+     - the base revision's in ps, from the mean register clock arrival
+       (doorbell 450 ps, host link and descriptors 400 ps, ring 1.6 ns)
+   * - Setup at SS, every mode
+     - +25.9 ps (``db_valid`` into the doorbell port register)
+   * - Hold at FF, every mode
+     - +7.4 ps (a scan input)
+   * - Power at 1.1 GHz, workload activity
+     - 154.6 mW at TT (141.0 mW for the base at 1.0 GHz)
+   * - Static IR drop, ``VDD`` / ``VSS``
+     - 2.42% / 2.53% (estimate, macro power scaled to 6.6, 3.3 and 2.2 mW)
+   * - ``clk`` insertion, earliest to latest, and skew
+     - SS 320.9 to 398.5 ps, skew 30.6 ps; TT 217.5 to 274.1 ps, 23.0 ps; FF
+       159.0 to 208.2 ps, 24.7 ps
+   * - ``ring_clk`` insertion and skew
+     - SS 196.7 to 227.9 ps, 5.7 ps; FF 102.7 to 120.2 ps, 4.0 ps
+   * - SLVT share
+     - 8.9% of the standard cells
+
+The figures come from run g2 (sign-off) and the project's clock check on the same
+layout. As for 1.0, the setup and hold figures are the block's hand-off margins,
+kept for the top's own parasitics and clock arrival.
+
+The workload run keeps 500 cycles of host read latency, which is 455 ns at
+1.1 GHz, and delivers 1.0000 descriptors a cycle on RTL and on the final netlist.
+The rate is bounded by the 36 read tags, which carry about 542 descriptors when
+ring bases are only 16-byte aligned. One loop of a tag takes the read latency plus
+about 10 cycles, so the rate is about 542 / (latency + 10) descriptors a cycle, up
+to one. The rows below other than 455 ns are that estimate, not runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host read latency
+     - 1.0 GHz grade, a cycle / G a second
+     - 1.1 GHz grade, a cycle / G a second
+   * - 400 ns
+     - 1.0 / 1.0
+     - 1.0 / 1.1
+   * - 455 ns (500 cycles at 1.1 GHz)
+     - 1.0 / 1.0
+     - 1.0 / 1.1 (workload run)
+   * - 480 ns
+     - 1.0 / 1.0
+     - 1.0 / 1.1
+   * - 500 ns
+     - 1.0 / 1.0 (workload run)
+     - 0.97 / 1.06
+   * - 600 ns
+     - 0.89 / 0.89
+     - 0.81 / 0.89
+
+The 1.1 GHz grade delivers more descriptors a second than the 1.0 GHz grade up to
+about 530 ns. Beyond that the tags bound both grades to about 542 descriptors per
+read latency.
+
 Outline and views
 -----------------
 

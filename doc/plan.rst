@@ -1045,6 +1045,112 @@ of the request slice, the five ITag bits, the eight retry bits of the translatio
 request table and the nine bits of the walk address) with 54 cells added and 19
 removed, and no repair was needed (runs f1, f3 and f4).
 
+Release 1.2: speed grade 1.1 GHz
+--------------------------------
+
+The 1.1 GHz grade (revision ``dpe-1100``) is the RTL of release 1.1 laid out
+afresh at a core period of 909 ps. It goes through synthesis, the floorplan, the
+grid, scan, placement, the clock trees, routing and repair like the base, with the
+same stage scripts and a settings file of its own (``flow/settings_1100.mk``). It
+keeps the base revision's outline and pin plan (descriptors on the west edge), the
+15 macros, the port budgets in ps and every other limit. ``ring_clk`` and scan
+shift are unchanged. For the IR-drop analysis the macro power scales with the
+clock, to 6.6 mW for each 256x128, 3.3 mW for each 256x64 and 2.2 mW for the
+register file. The 1.0 and 1.1 revisions are not touched and still rebuild byte
+for byte.
+
+The throughput target is still one descriptor a cycle in the workload run, whose
+host read latency stays at 500 cycles (455 ns at 1.1 GHz). The 36 tags carry
+about 542 descriptors with page splits, so one descriptor a cycle holds up to about
+530 cycles of latency (480 ns). At 500 ns (550 cycles) the tags limit the rate to
+about 0.97 a cycle, which is still 1.07 G descriptors a second against 1.0 G for
+the 1.0 GHz grade.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Every path loses 91 ps against 1.0 GHz. The table moves the worst setup path of
+each class on the signed-off base layout (run r5, its own budgets, extracted wires
+at SS, ``make path-classes``) to the shorter period without any other change.
+With 30 ps of uncertainty a register path has 879 ps for clock to output, logic,
+wires and setup. A port path has 879 ps less its budget (479 ps at 400 ps, 429 ps
+at the doorbell's 450 ps), counted from the mean register clock arrival, so a port
+register clocked before the mean loses the difference. A clock gate's enable is
+checked at the gate's clock pin, which comes before its registers by the depth of
+the tree below the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst path in r5
+     - r5 slack at 1.0 ns
+     - The same at 909 ps
+   * - Register to register
+     - ``u_sched.word[12].pointer[0]`` to ``u_fetch.queue4[1]``
+     - +51.9 ps
+     - -39.1 ps
+   * - From a macro
+     - cache way 3 read data to ``u_xlate.walk_hit[3]``
+     - +168.5 ps
+     - +77.5 ps
+   * - Into a macro
+     - ``u_fetch.queue4[1]`` to the context bank's enable
+     - +114.5 ps
+     - +23.5 ps
+   * - Input port
+     - ``ats_valid`` to ``u_ats_intake.port_page[7]``
+     - +70.1 ps
+     - -20.9 ps
+   * - Output port
+     - ``u_sched.word[7].pending[26]`` to ``scan_out[5]``
+     - +187.5 ps
+     - +96.5 ps
+   * - Clock-gate enable
+     - ``u_staging.head[0]`` to an output row's gate
+     - +109.1 ps
+     - +18.1 ps
+
+The hand-off margin is +10 ps at SS, so register paths need about 50 ps and input
+ports about 30 ps more than the 1.0 layout gives them. Hold at FF does not move
+with the period. We plan to find the time in this order:
+
+* Synthesis at 909 ps, which rebuilds the cones that miss. The first synthesis
+  of the grade met 909 ps by its own estimate, with 3.7% SLVT cells against 2.5%
+  at 1.0 ns.
+* SLVT on the paths that need it. The specification allows 28% of the cells, and
+  the base uses 5.7%. We plan for at most 15%, so that an ECO on the grade keeps
+  room to repair.
+* Sizing and placement, by the repair at each stage.
+* The clock tree. Port registers and clock gates should sit near the mean
+  arrival, and the sign-off check keeps port registers within 5% of the period
+  (45 ps) of it. A lower insertion shortens the unshared part of the tree that the
+  5% derates act on.
+* Useful skew, only where a path report shows a register whose neighbours leave
+  time on the other side.
+
+An RTL change comes last. It needs a path class that three layout attempts could
+not close, it must keep every port's cycle behaviour, so that the locked bench
+passes unchanged and both latency bounds hold, and it goes in as a patch for this
+grade with its reason.
+
+As built
+~~~~~~~~
+
+The first layout of the grade, with the base revision's settings and nothing
+changed, already met both hand-off margins (run g1). Synthesis at 909 ps and the
+repair at each stage made the register paths faster than in the base (+65.0 ps
+against +51.9 ps at 1.0 ns), with 8.9% SLVT cells. The doorbell input is the
+worst path, at +25.9 ps in sign-off's timing. Two things cost it time. The budget
+counts from the mean arrival taken late (5% derate up) and the port register's
+clock is taken early (5% down), with no common part of the tree credited between
+them, so at SS the register is seen 52.6 ps before the budget's reference
+although the tree places it within about 5 ps of the mean. And the hold repair of
+the input ports left 140 ps of hold buffers at SS on the same path. Hold at FF is
++7.4 ps, on a scan input. We kept this layout, since every figure met its target
+with margin. A lower insertion delay and fewer hold buffers at the input ports are
+the first levers if a later change needs time at the doorbell port.
+
 Integration requirements
 ------------------------
 
