@@ -301,3 +301,25 @@ this folder.
      - 0 (sign-off routing check)
      - 54 added, 19 removed; 91,381 standard cells
      - 13,619 cells, 54.1% of free area
+   * - ``g1`` first layout of the 1.1 GHz grade
+     - 80449fc, release 1.1's patched RTL at 909 ps
+     - synthesis to GDS with the base settings; sign-off slack and electrical
+       checks
+     - +25.9 (sign-off; the layout tool +18.8, placement -37.0 with ideal clocks)
+     - 0
+     - +7.4 (sign-off)
+     - 214 edges over adjusted capacity by 227 tracks, all with free tracks
+     - 0
+     - 75,003 synthesized; 91,640 standard cells, 8.9% SLVT
+     - 13,655 cells, 54.2% of free area
+   * - ``g2`` record of ``dpe-1100``
+     - 80449fc, layout of ``g1``
+     - whole sign-off with ``--record`` PASS (29 checks, 2 faults caught); proof and
+       own checks passed
+     - +25.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - as ``g1``
+     - as ``g1``
