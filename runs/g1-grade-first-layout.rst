@@ -70,7 +70,8 @@ fields (20 outputs, 0 unknown), the floorplan check, and the latency bounds from
 g2's bench logs (8 and 7 cycles). The equivalence checker proved the final
 netlist equal to the patched RTL (``make equiv-1100``, 21 s), and ``make views``
 wrote the grade's views, whose FF Liberty gives 300 ps on ``desc_valid`` against
-570 ps at SS.
+570 ps at SS. ``runs/layout_routed_1100.png`` (``make picture-1100``) shows the
+routed layout.
 
 The table compares the worst path of each class at SS (``make path-classes`` on
 the extracted final layouts, the grade at its own period) and the other figures
