@@ -9,7 +9,8 @@ west edge, and the ECO, with that interface on the west half of the south edge
 and longer budgets on the completion and descriptor ports. Everything else is the
 same in both, pin for pin. Figures below come from runs r5 (base) and e3 (ECO),
 whose layouts the release runs r6 and e4 rebuilt, unless a row names another run.
-Release 1.1 changes both revisions' logic by a functional ECO (see Release 1.1).
+Release 1.1 changes both revisions' logic by a functional ECO (see Release 1.1),
+and release 1.2 adds a speed grade at 1.1 GHz (see Release 1.2: the 1.1 GHz grade).
 
 Release 1.1
 -----------
@@ -327,7 +328,7 @@ Clocks
      - Relation
    * - Core clock
      - ``clk``
-     - 1.0 ns (``func``), 10 ns (``shift``)
+     - 1.0 ns (``func``; 0.909 ns in ``dpe-1100``), 10 ns (``shift``)
      - Asynchronous to ``ring_clk``
    * - Register ring clock
      - ``ring_clk``
@@ -456,7 +457,8 @@ from the mean clock arrival at the block's registers. Inputs get no hold budget
 Both revisions were signed off with at least +10 ps of setup at SS and +5 ps of
 hold at FF in every mode (base +50.0 ps of setup and +6.4 ps of hold, ECO +41.0 ps
 and +6.4 ps), and so were the 1.1 revisions (``dpe-fix`` +49.9 ps and +6.3 ps in
-run f3, ``dpe-eco-fix`` +41.5 ps and +6.3 ps in run f4). These are hand-off margins
+run f3, ``dpe-eco-fix`` +41.5 ps and +6.3 ps in run f4), and so was the 1.1 GHz grade
+(``dpe-1100`` +25.9 ps and +7.4 ps in run g2). These are hand-off margins
 that the block keeps for the top's own
 parasitics and clock arrival at its pins, which the block's sign-off cannot see.
 No run of this project has measured how far flat timing at the top moves the
@@ -547,4 +549,10 @@ These are known and open. None of them breaks a check of the sign-off.
 * In the ECO, 49 descriptor pins lie below the edge of the first cache macro (see
   Pins).
 * The SRAM timing views are typical only, and their power is the specification's
-  figure.
+  figure (scaled to 1.1 GHz for ``dpe-1100``).
+* The 1.1 GHz grade keeps one descriptor a cycle up to about 530 cycles (480 ns)
+  of host read latency. At 500 ns the 36 tags bound it to about 0.97 a cycle.
+* In the 1.1 GHz grade the input ports have the least setup margin (+25.9 ps at
+  the doorbell). The budget's reference is taken with the late derate and the
+  port register's clock with the early one, which costs about 10% of the insertion
+  delay on every input path.
