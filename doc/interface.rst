@@ -18,8 +18,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0 GHz. Every port except the register ring is sampled and
-       driven on its rising edge.
+     - Core clock, 1.0 GHz (1.1 GHz in the speed grade ``dpe-1100``). Every port
+       except the register ring is sampled and driven on its rising edge.
    * - ``ring_clk``
      - in
      - Register ring clock, 250 MHz, asynchronous to ``clk``.

@@ -12,10 +12,10 @@ as a 192-bit word. An ATS Invalidate Request can arrive at any time, and the
 engine then stops using the old translation, fetches again what it read through
 it, and answers with an Invalidation Completion.
 
-The block is one flat level (``dpe``) in ASAP7 at 1.0 GHz, with about 75,000
-cells (planned 50,000, corrected after the first synthesis, see Sizes) and 15 SRAM
-macros. It is small enough to place and time flat, so we do not
-partition it. What is seen at the ports and registers is given in the interface
+The block is one flat level (``dpe``) in ASAP7 at 1.0 GHz, with a second speed
+grade at 1.1 GHz (see Release 1.2). It has about 75,000 cells (planned 50,000,
+corrected after the first synthesis, see Sizes) and 15 SRAM macros. It is small
+enough to place and time flat, so we do not partition it. What is seen at the ports and registers is given in the interface
 specification. This document explains how the engine produces it.
 
 Normal operation
@@ -60,7 +60,8 @@ Parameters and names
    * - Translation request tags
      - 56 to 63, at most eight outstanding
    * - Clocks
-     - ``clk`` (1.0 ns), ``ring_clk`` (4.0 ns), asynchronous to each other
+     - ``clk`` (1.0 ns, 0.909 ns in the 1.1 GHz grade), ``ring_clk`` (4.0 ns),
+       asynchronous to each other
    * - Resets
      - ``rst_n`` (core), ``ring_rst_n`` (ring), active low, synchronized inside
    * - Modes
@@ -520,7 +521,7 @@ Clocks
      - Period
      - Domain
    * - ``clk``
-     - 1.0 ns (``func``), 10 ns (``shift``)
+     - 1.0 ns (``func``; 0.909 ns in the 1.1 GHz grade), 10 ns (``shift``)
      - Everything except the ring node, set by the Gen5 x16 link at 512 bits
        a cycle
    * - ``ring_clk``
