@@ -323,3 +323,53 @@ this folder.
      - 0 (sign-off routing check)
      - as ``g1``
      - as ``g1``
+   * - ``g3`` release 1.2, base
+     - clean checkout of 75ed453, ``make signoff`` with the release bars
+     - whole sign-off with the release bars PASS (30 checks, 20 faults caught, record 19 of 19 compared); own checks passed
+     - +50.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,346 standard cells
+     - 13,616 cells, 54.0% of free area
+   * - ``g3`` release 1.2, I/O ECO
+     - clean checkout of 75ed453, as the ``g3`` base row
+     - whole sign-off with the release bars PASS (30 checks, record 19 of 19 compared); own checks passed
+     - +41.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances changed; 196 pins moved
+     - 13,616 cells, 54.0% of free area
+   * - ``g3`` release 1.2, ``dpe-fix``
+     - clean checkout of 75ed453, as the ``g3`` base row
+     - whole sign-off with the release bars PASS (31 checks, 2 faults caught, record 19 of 19 compared); proof and own checks passed
+     - +49.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
+   * - ``g3`` release 1.2, ``dpe-eco-fix``
+     - clean checkout of 75ed453, as the ``g3`` base row
+     - whole sign-off with the release bars PASS (30 checks, record 19 of 19 compared); proof and own checks passed
+     - +41.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
+   * - ``g3`` release 1.2, ``dpe-1100``
+     - clean checkout of 75ed453, as the ``g3`` base row
+     - whole sign-off with the release bars PASS (30 checks, 2 faults caught, record 19 of 19 compared); proof and own checks passed
+     - +25.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,640 standard cells, 8.9% SLVT
+     - 13,655 cells, 54.2% of free area
