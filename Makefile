@@ -147,7 +147,8 @@ model:
 # Sign-off of every revision. The five layouts are built first, in one make. The sign-off runs
 # of the four 1.0 and 1.1 revisions then go two at a time, at SIGNOFF_PARALLEL_THREADS each: most
 # of a run is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the
-# machine's 47 GB (run g2), so two fit only at fewer threads. The grade's run follows, beside the
+# machine's 47 GB (run g2), so two fit only at fewer threads: two at -j 4 reached 44.2 GB where
+# their extractions overlapped (run g3). The grade's run follows, beside the
 # proofs and own checks of the first four, which go one revision at a time so that no two makes
 # read the layouts' stage hashes at once. Every check runs whatever the verdicts, and each run's
 # output goes to its folder's .log (SIGNOFF_ARGS=--record renews runs/signoff.csv).
