@@ -37,6 +37,11 @@ resized 22,632 cells, 17,491 of them by threshold, and the repair on extracted
 wires closed the rest: the layout tool's own timing gave +18.8 ps of setup at SS
 and +8.3 ps of hold, with no router marker.
 
+A first sign-off of g1 with ``--only slack,electrical,clocks -j 8`` passed slack
+(36 of 36: setup +25.9 ps, hold +7.4 ps) and electrical (13 of 13). We stopped it
+after 22 minutes, while the clocks check was still in its single-threaded timing
+audit, and ran the whole sign-off instead, which covers the clocks check too.
+
 **g2** is the sign-off of that layout with ``--record`` (``signoff run
 signoff/dpe_1100.toml --record -j 7``, 59 min). It passed 29 checks:
 

@@ -304,7 +304,7 @@ this folder.
    * - ``g1`` first layout of the 1.1 GHz grade
      - 80449fc, release 1.1's patched RTL at 909 ps
      - synthesis to GDS with the base settings; sign-off slack and electrical
-       checks
+       checks passed, clocks check stopped unfinished (taken whole in ``g2``)
      - +25.9 (sign-off; the layout tool +18.8, placement -37.0 with ideal clocks)
      - 0
      - +7.4 (sign-off)
