@@ -1152,6 +1152,165 @@ the input ports left 140 ps of hold buffers at SS on the same path. Hold at FF i
 with margin. A lower insertion delay and fewer hold buffers at the input ports are
 the first levers if a later change needs time at the doorbell port.
 
+Release 1.3: spare cells and a metal-only ECO
+---------------------------------------------
+
+No layout of releases 1.0 to 1.2 has spare cells, so a late fix there needs new
+base layers. Release 1.3 lays the 1.1 GHz grade out again with a fabric of spare
+cells (revision ``dpe-1100-spare``) and then makes one functional fix on that
+routed database with metal and via changes only (revision ``dpe-1100-metal``),
+as a respin that keeps every base-layer mask would. Both keep the grade's clocks,
+budgets, pin plan, outline, macros and margins (+10 ps setup at SS, +5 ps hold at
+FF). The five earlier revisions are not touched.
+
+What a late fix needs
+~~~~~~~~~~~~~~~~~~~~~
+
+The fabric is sized from the changes that late fixes make, not from the one fix
+below. The functional ECO of release 1.1 added 54 cells for 29 endpoints: 17
+AND2, 13 AO32, 3 AO21, 2 AO332, 2 AND4, 3 NAND2, one NOR2, OA211, AO221 and AND3,
+two inverters and 8 tie cells, in ``u_inval`` and ``u_req_arb``. The AND-OR cells each map onto one AOI or OAI and an inverter, or
+onto two NAND2. Beyond that, a late fix is usually a gate in a path, an inverted
+polarity, a state bit (a flop that sees the same clock as its neighbours) or a
+hold delay on a path whose wires moved. A group therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number
+     - Use
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - polarity, two strengths
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - a repeater on a detour, two strengths
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2, 2, 2, 1
+     - gates
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - compares and parity
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1, 1, 1
+     - AND-OR and OR-AND terms
+   * - ``HB1xp67``, ``HB2xp67``, ``HB4xp67``
+     - 1, 1, 1
+     - hold delay, three lengths
+   * - ``SDFHx1``
+     - 2
+     - state, with scan
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the group's tie-off, and constants for a fix
+
+The logic cells are LVT. An ECO path runs a few tens of micrometres out to a
+group and back, about 20 to 40 ps of wire at SS, and at 909 ps the fabric must
+not need SLVT for it. The flops and delay cells are RVT, as the design's flops and
+hold cells are, so that a spare flop's clock-to-output and hold match its chain
+neighbours. A group is 24 cells, 10.1 um of row (2.7 um2), laid out in two rows.
+
+Grid and area
+~~~~~~~~~~~~~
+
+A patch of the size of release 1.1's should find its cells within about 30 um of
+the logic that it serves, or its wires cost more than the path has (about 45 ps a
+bit for 30 um of detour at SS). At a pitch of 20 um in both directions a circle of
+30 um radius holds about seven groups, which give 14 NAND2 or NOR2, 14 AND2, 7
+AOI or OAI, 14 inverters and 14 flops: a release 1.1 patch fits, decomposed. The
+grid covers the standard-cell area of the L and leaves out the macros, their
+halos and the notch, so a point that falls there moves to the nearest free place
+or is dropped. With a free area of 25,190 um2 that is about 63 groups and 170 um2,
+1.2% of the cell area (13,655 um2 in run g2). The outline does not grow, and
+utilization is reported with and without the fabric (about 54.2% and 54.9%). The
+largest distance from any row to the nearest group is reported from the DEF and
+must stay within about 30 um.
+
+Through the flow
+~~~~~~~~~~~~~~~~
+
+The groups go in after scan insertion and before global placement, as a stage of
+the same scripts that the revision's settings switch on. Each group is placed at
+its grid point and legalized among the taps, and then fixed, so that global and
+detailed placement, repair, the clock tree and filler insertion place around it.
+Repair must not size, remove or buffer a spare, so the logic cells and the tie
+nets are marked don't-touch. The flops are not, since the clock-tree builder
+stops on a don't-touch flop. Their clock is on the group's tie net, so the tree
+never reaches them.
+
+Every input is tied through the group's ``TIELOx1`` and every output is open. A
+spare flop has its clock, scan enable, data and scan input tied and its output
+unloaded, and is on no chain. The scan stage and the project's scan checks set
+such a flop aside by that structure, never by its name, and still fail on any
+other flop that is off a chain.
+
+The spare layout is repaired to a hold target above the hand-off margin, about
++12 ps at FF at sign-off, because a metal-only change can add no hold buffer and
+rerouting the ECO's nets can move the slack of wires beside them by a few ps.
+
+The fix
+~~~~~~~
+
+Release 1.1 left one known weakness: a window fill that lands within three cycles
+of the invalidation walk's visit to its own word, on an entry whose old page was
+in the range, is cleared with it. The walk reads word A in cycle t, compares in
+t+2 and clears in t+3. A fill of A in t+1 or t+2 is written after the read, so
+the clear in t+3 removes the new entry. A fill in t+3 wins its bank, and
+``clear_lost`` already sends the walk back to A.
+
+The fix keeps, per bank, whether a fill wrote word A in t+1 or t+2, and masks that
+bank's clear in t+3. Only the entry (word and slot) that the fill wrote is left
+alone. The other slot of the word, and every other matching entry, is cleared as
+before. A mask per bank pair, as ``clear_lost`` works, would leave an in-range
+entry of the other slot alive after the Invalidation Completion, so it is wrong.
+``clear_lost`` stays as it is. The compare that feeds ``walk_clear`` is the
+grade's worst register path (+65 ps), so the mask goes after the ``walk_clear``
+register, where the path to the window banks has about +112 ps. The state is two
+4-bit registers (a fill seen in t+1, and the mask for t+3), and the logic is two
+8-bit compares of the fill's word with the walk's address, about 40 gates.
+
+The RTL change is a patch in ``eco/`` over release 1.1's. The bench of releases
+1.1 and 1.2 stays as it is, since four signed-off revisions keep the weakness.
+The directed test of the fix, with a fill timed into each cycle of the walk's
+visit and an in-range entry in the other slot, is a fourth patch that only the
+fixed copy applies, inside an existing run of that revision's design description.
+A project fault that removes the fix must fail it.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO is release 1.1's engine, run with parameters for spares. The fixed RTL is
+synthesized at 909 ps with only the group's functions (and the flops, clock gates
+and tie cells), so every gate of the patch has a spare of its kind. The engine
+finds the changed endpoints and builds the patch as before. Each new gate then
+takes the nearest free spare of its function, measured from the placed cells that
+it connects to, and each new register takes a spare flop and the register's name,
+so that equivalence pairs it with the RTL. A cell that the change leaves without
+loads stays in place with its output open, since no cell may be removed.
+
+A spare's inputs are taken off its group's tie net and joined to the patch nets.
+Nothing is added, removed, moved or resized, and fill is unchanged. The nets whose
+pins changed (the patch's nets, the rewired endpoints and the tie nets that lost
+pins) lose their wires and are routed again on M1 to M7 by incremental global
+routing and the detailed router, which may also move wires beside them.
+
+A spare flop used as state gets its clock from the nearest leaf net of the tree
+that clocks the same registers in the RTL (behind the same clock gate), and is
+stitched into a chain of that clock in metal. Its scan enable joins the chain
+neighbour's, its scan input takes the neighbour's output, and its output drives
+the scan input that the neighbour drove before, so the design keeps full scan in
+16 chains.
+
+Hold on every path that the change makes or whose wires it moves is checked on
+extracted wires at FF after routing. A miss gets a spare delay cell from the
+nearest group, spliced in before the endpoint, and those nets are routed again.
+Setup is not repaired, since sizing would change the base layers: the mask's path
+has about 100 ps to spare.
+
+The mask list compares the two GDS files layer by layer and must name metal and
+via layers only. It goes into the hand-off notes.
+
 Integration requirements
 ------------------------
 
