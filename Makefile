@@ -313,6 +313,9 @@ endef
 $(eval $(call equiv_fix,fix,$(FIX_BUILD),$(FIX_SYNTH_DIR),$(FIX_STAMPS)/synth.done))
 $(eval $(call equiv_fix,eco-fix,$(FIX_ECO_BUILD),$(FIX_SYNTH_DIR),$(FIX_STAMPS)/synth.done))
 
+# release 1.3: spare cells and a metal-only ECO
+include flow/metal.mk
+
 # release 1.2: the 1.1 GHz speed grade
 include flow/grade.mk
 $(eval $(call equiv_fix,1100,$(GRADE_BUILD),$(GRADE_SYNTH_DIR),))

@@ -5,7 +5,8 @@
 # each routed revision, which is then placed, routed and repaired where it changed.
 
 FIX_SOURCE = build/fix/src
-FIX_PATCHES = $(sort $(wildcard eco/*.patch))
+# Release 1.3's patches in eco/ go only to its own copy (flow/metal.mk).
+FIX_PATCHES = eco/fix_bench.patch eco/fix_rtl.patch
 FIX_COPIED = $(sort $(wildcard rtl/*.v tb/* sim/*.v))
 FIX_RTL_FILES = $(addprefix $(FIX_SOURCE)/,$(RTL_FILES))
 FIX_SYNTH_DIR = build/fix/synth
@@ -25,17 +26,22 @@ $(FIX_RTL_FILES): $(FIX_STAMPS)/source.done
 $(FIX_STAMPS)/source: $(FIX_COPIED) $(FIX_PATCHES) FORCE
 	$(call content_stamp,$(FIX_PATCHES))
 
-$(FIX_STAMPS)/source.done: $(FIX_STAMPS)/source
-	rm -rf $(FIX_SOURCE).new
-	mkdir -p $(FIX_SOURCE).new
-	cp -r rtl tb sim $(FIX_SOURCE).new/
-	@for patch in $(FIX_PATCHES); do \
-	  echo "fix: applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -d $(FIX_SOURCE).new < $$patch || exit 1; \
+# A patched copy of rtl/, tb/ and sim/: $(1) folder, $(2) patches in order
+define patched_source
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r rtl tb sim $(1).new/
+	@for patch in $(2); do \
+	  echo "source: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(1).new < $$patch || exit 1; \
 	done
-	mkdir -p $(FIX_SOURCE)
-	rsync -rc --delete $(FIX_SOURCE).new/ $(FIX_SOURCE)/
-	rm -rf $(FIX_SOURCE).new
+	mkdir -p $(1)
+	rsync -rc --delete $(1).new/ $(1)/
+	rm -rf $(1).new
+endef
+
+$(FIX_STAMPS)/source.done: $(FIX_STAMPS)/source
+	$(call patched_source,$(FIX_SOURCE),$(FIX_PATCHES))
 	touch $@
 
 # synthesis of the patched RTL, as make synth does for the frozen RTL

@@ -1,0 +1,20 @@
+include = ["signoff/dpe_1100_spare.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_fix_faults.toml"]
+design = "design_1100.json"
+name = "dpe-1100-spare"
+
+# Release 1.3: the 1.1 GHz grade laid out afresh with the spare-cell fabric. The RTL, bench and
+# synthesis are the grade's.
+[files]
+synth = "build/dpe_1100/synth/dpe.v"
+def = "build/dpe_1100_spare/final/dpe.def"
+gds = "build/dpe_1100_spare/final/dpe.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1100.sdc"]
+vars = { SCAN_ENABLE_FREE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
