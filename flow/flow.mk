@@ -75,8 +75,30 @@ $(eval $(call stage_hash,scan,flow/scan.tcl $(FLOW_SCRIPTS) $(BUILD)/pdn/$(DESIG
 $(BUILD)/scan/$(DESIGN).def: $(BUILD)/scan/inputs.sha256
 	$(call stage_run,scan)
 
-$(eval $(call stage_hash,place,flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/scan/$(DESIGN).def $(FUNC_SDC), \
-  $(COMMON_VARS) FUNC_SDC $(filter PLACE_%,$(.VARIABLES))))
+# Spare-cell fabric, a stage of its own in a revision whose settings define it. Placement then
+# starts from it. Other revisions define no SPARE_CELLS, so their stages and hashes stay as they were.
+ifdef SPARE_CELLS
+export $(filter SPARE_%,$(.VARIABLES))
+export PLACE_START_STAGE = spares
+.PHONY: spares
+spares: $(BUILD)/spares/$(DESIGN).def
+
+$(eval $(call stage_hash,spares,flow/spares.tcl $(FLOW_SCRIPTS) $(BUILD)/scan/$(DESIGN).def, \
+  $(COMMON_VARS) $(filter SPARE_%,$(.VARIABLES))))
+$(BUILD)/spares/$(DESIGN).def: $(BUILD)/spares/inputs.sha256
+	$(call stage_run,spares)
+
+# Every spare as the spares stage left it, checked on the final layout
+final: $(BUILD)/final/spares_kept.txt
+$(BUILD)/final/spares_kept.txt: $(BUILD)/final/$(DESIGN).def $(BUILD)/spares/$(DESIGN).def scripts/spare_check.py
+	$(PYTHON) scripts/spare_check.py --before $(BUILD)/spares/$(DESIGN).def --after $(BUILD)/final/$(DESIGN).def > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+endif
+
+$(eval $(call stage_hash,place,flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/$(or $(PLACE_START_STAGE),scan)/$(DESIGN).def \
+  $(FUNC_SDC), $(COMMON_VARS) FUNC_SDC $(filter PLACE_%,$(.VARIABLES))))
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha256
 	$(call stage_run,place)
 

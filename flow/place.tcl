@@ -1,7 +1,12 @@
 # Placement: timing-driven global placement at the slow corner, repair, legalization
 
 source flow/common.tcl
-load_stage scan
+# A revision with spare cells starts from its spares stage
+if {[info exists ::env(PLACE_START_STAGE)]} {
+  load_stage $::env(PLACE_START_STAGE)
+} else {
+  load_stage scan
+}
 
 # Placement aims at functional timing, as sign-off reads it, so scan_en is held at 0 and keeps
 # its full fanout until its buffer tree is built with the clock tree.
