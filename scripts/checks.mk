@@ -191,3 +191,6 @@ path-classes: $(FINAL_DEF) $(CHECK_SPEF) scripts/path_classes.tcl
 	  $(CHECK_STA) scripts/path_classes.tcl > $(CHECKS)/path_classes.log 2>&1 \
 	  || { tail -n 5 $(CHECKS)/path_classes.log; exit 1; }
 	@cat $(CHECKS)/path_classes.txt
+
+# Mask list of the metal-only ECO (release 1.3)
+include scripts/mask.mk
