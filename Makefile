@@ -319,3 +319,6 @@ include flow/metal.mk
 # release 1.2: the 1.1 GHz speed grade
 include flow/grade.mk
 $(eval $(call equiv_fix,1100,$(GRADE_BUILD),$(GRADE_SYNTH_DIR),))
+
+# release 1.3: the grade laid out afresh with spare cells
+include flow/spare.mk

@@ -428,8 +428,21 @@ def main():
             return inst
         return None
 
+    def constant(net):
+        """Whether a net is driven by a cell without signal inputs, a tie cell."""
+        for inst, _ in drivers.get(net, []):
+            if inst == "PIN":
+                return False
+            pins_of = masters[master_of(inst)]["pins"]
+            return not any(d != "OUTPUT" for d, use in pins_of.values() if use not in ("POWER", "GROUND"))
+        return False
+
     flops = [n for n, c in components.items() if c["master"].startswith("SDFH")]
     plain = [n for n, c in components.items() if re.match(r"^(DFF|DHL|DLL|SDFL)", c["master"])]
+    # A flop whose clock and scan enable are tied off and whose output is open, such as an unused
+    # spare, holds no state and stays off the chains.
+    dead = {f for f in flops if constant(net_of.get((f, "CLK"))) and constant(net_of.get((f, "SE")))
+            and not loads.get(net_of.get((f, "QN")))}
     clock_of = {n: backward(net_of.get((n, "CLK")), True) for n in flops}
     problems = []
     chained = {}
@@ -474,19 +487,21 @@ def main():
             per_clock[clock] = per_clock.get(clock, 0) + 1
     if per_clock != CHAINS:
         problems.append(f"chains per clock {per_clock}, expected {CHAINS}")
-    outside_chains = [f for f in flops if f not in chained]
+    outside_chains = [f for f in flops if f not in chained and f not in dead]
     if outside_chains:
-        problems.append(f"{len(outside_chains)} scan flops in no chain")
+        problems.append(f"{len(outside_chains)} scan flops in no chain, e.g. {outside_chains[0]}")
     if plain:
         problems.append(f"{len(plain)} registers without scan, e.g. {plain[0]}")
-    enable = [f for f in flops if backward(net_of.get((f, "SE")), False) != settings["SCAN_ENABLE"]]
+    enable = [f for f in flops if f not in dead and backward(net_of.get((f, "SE")), False) != settings["SCAN_ENABLE"]]
     if enable:
         problems.append(f"{len(enable)} scan enables not on {settings['SCAN_ENABLE']}")
     lengths = sorted(v for v in [sum(1 for k, i in chained.items() if i == n and not isinstance(k, tuple))
                                  for n in range(sum(CHAINS.values()))])
     result.report("scan chains", not problems,
                   "; ".join(problems[:4]) if problems else
-                  f"{sum(CHAINS.values())} chains ({per_clock}), {len(flops)} flops, lengths {lengths[0]} to {lengths[-1]}")
+                  f"{sum(CHAINS.values())} chains ({per_clock}), {len(flops) - len(dead)} flops, lengths {lengths[0]} to "
+                  f"{lengths[-1]}" + (f"; {len(dead)} dead flops (clock and scan enable tied off, output open) set aside"
+                                      if dead else ""))
 
     return 1 if result.count else 0
 

@@ -36,6 +36,28 @@ def follow(netlist, start, stop):
     return found
 
 
+def dead_flops(netlist, models):
+    """Scan flops with clock and scan enable on a tie cell's output and their output unloaded."""
+    def constant(net):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return False
+        master = re.sub(r"_ASAP7_75t_(?:L|SL)$", "_ASAP7_75t_R", netlist.instances[driver[0]][0])
+        pins, outputs = models.get(master, ([], set()))
+        return bool(pins) and set(pins) == outputs
+
+    output_ports = {name for name, (kind, *_rest) in netlist.ports.items() if kind == "output"}
+    dead = set()
+    for name, (master, pins) in netlist.instances.items():
+        if not SCAN_FLOP.match(master):
+            continue
+        output = pins.get("QN", "")
+        loaded = bool(netlist.loads.get(output)) or output.split("[")[0] in output_ports
+        if constant(pins.get("CLK", "")) and constant(pins.get("SE", "")) and not loaded:
+            dead.add(name)
+    return dead
+
+
 def trace(netlist, index):
     scan_in = f"scan_in[{index}]"
     scan_out = f"scan_out[{index}]"
@@ -160,13 +182,19 @@ if count == 0 or netlist.ports["scan_out"][1] != count:
     sys.exit("scan_shift: scan_in and scan_out differ in width")
 
 chains = [trace(netlist, index) for index in range(count)]
-stitched = sum(len(flops) for flops, _ in chains)
-scan_flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
+stitched = {name for flops, _ in chains for name in flops}
+scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
 for index, (flops, inverted) in enumerate(chains):
     print(f"chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}")
-print(f"scan_shift: {stitched} of {scan_flops} scan flops on {count} chains")
-if stitched != scan_flops:
-    sys.exit(f"scan_shift: {scan_flops - stitched} scan flops are on no chain")
+
+# A flop whose clock and scan enable are tied off and whose output is open, such as an unused
+# spare, holds no state and stays off the chains.
+dead = dead_flops(netlist, models) - stitched
+print(f"scan_shift: {len(stitched)} of {len(scan_flops)} scan flops on {count} chains, "
+      f"{len(dead)} dead flops (clock and scan enable tied off, output open) set aside")
+off_chain = sorted(scan_flops - stitched - dead)
+if off_chain:
+    sys.exit(f"scan_shift: {len(off_chain)} scan flops are on no chain, e.g. {off_chain[0]}")
 
 out = Path(args.out)
 files = simulation_copy(args.netlist, out, models)

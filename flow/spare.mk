@@ -1,0 +1,40 @@
+# Release 1.3: the 1.1 GHz grade laid out afresh with spare cells, revision dpe-1100-spare
+#
+# The grade's synthesis goes through the stage scripts of the base, with flow/settings_1100_spare.mk
+# read over the base settings, which adds the spares stage between scan and placement. Every stage
+# runs in a make of its own with GRADE=1100_spare, so that the stage hashes see one set of settings.
+# The targets below that need the revision's settings call that make, inside which they do the work.
+
+# Names here start with SPARES_, because the spares stage hashes and exports every SPARE_ variable.
+SPARES_MAKE = $(MAKE) --no-print-directory GRADE=1100_spare
+
+.PHONY: scan-spare-test spare-check-test
+
+ifdef SPARE_CELLS
+# One spare flop of the final layout put on the core clock and scan enable, off every chain: the
+# floorplan and scan-shift checks must count it as a live flop off the chains, and the check of
+# the spares against their stage must see it rewired.
+SPARES_SCAN_BAD = $(CHECKS)/bad/scan_live_spare
+scan-spare-test: $(FINAL_DEF) $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	python3 tests/cases/scan_live_spare.py --input $(FINAL_DEF) --output $(SPARES_SCAN_BAD).def
+	python3 tests/cases/scan_live_spare.py --input $(FINAL_NETLIST) --output $(SPARES_SCAN_BAD).v
+	! $(PYTHON) scripts/check_floorplan.py $(SPARES_SCAN_BAD).def > $(SPARES_SCAN_BAD)_floorplan.txt
+	grep 'scan chains' $(SPARES_SCAN_BAD)_floorplan.txt
+	grep -q '^FAIL  scan chains    1 scan flops in no chain, e.g. spare_g00_sdfhx1_0' $(SPARES_SCAN_BAD)_floorplan.txt
+	! python3 scripts/scan_shift.py --netlist $(SPARES_SCAN_BAD).v --top $(DESIGN) --platform $(PLATFORM_DIR) \
+	  --clock clk --clock ring_clk --out $(SPARES_SCAN_BAD)_shift > $(SPARES_SCAN_BAD)_shift.txt 2>&1
+	tail -n 2 $(SPARES_SCAN_BAD)_shift.txt
+	grep -q '1 scan flops are on no chain, e.g. spare_g00_sdfhx1_0' $(SPARES_SCAN_BAD)_shift.txt
+	@echo "scan-spare-test: both scan checks failed, as they must"
+
+spare-check-test: scan-spare-test
+	! python3 scripts/spare_check.py --before $(BUILD)/spares/$(DESIGN).def --after $(SPARES_SCAN_BAD).def \
+	  > $(SPARES_SCAN_BAD)_kept.txt
+	cat $(SPARES_SCAN_BAD)_kept.txt
+	grep -q '^FAIL  spare_g00_sdfhx1_0/CLK was on spare_g00_lo, is on clk' $(SPARES_SCAN_BAD)_kept.txt
+	@echo "spare-check-test: the check failed, as it must"
+else
+scan-spare-test spare-check-test:
+	$(SPARES_MAKE) $@
+endif
