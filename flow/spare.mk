@@ -8,9 +8,26 @@
 # Names here start with SPARES_, because the spares stage hashes and exports every SPARE_ variable.
 SPARES_MAKE = $(MAKE) --no-print-directory GRADE=1100_spare
 
-.PHONY: scan-spare-test spare-check-test
+.PHONY: spare-report spare-report-test scan-spare-test spare-check-test
 
 ifdef SPARE_CELLS
+SPARES_REPORT = python3 scripts/spare_report.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells '$(SPARE_CELLS)' \
+  --groups $(SPARE_GROUPS) --core-margin $(FP_CORE_MARGIN) --halo $(FP_MACRO_HALO)
+
+# Groups and cells by type, reach from the rows and utilization of the final layout
+spare-report: $(FINAL_DEF) scripts/spare_report.py
+	@mkdir -p $(CHECKS)
+	$(SPARES_REPORT) --def $(FINAL_DEF) | tee $(CHECKS)/spare_report.txt
+
+# The fabric report on the final DEF without group 05
+spare-report-test: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)/bad
+	python3 tests/cases/spare_drop_group.py --input $(FINAL_DEF) --output $(CHECKS)/bad/spare_drop_group.def --group 5
+	! $(SPARES_REPORT) --def $(CHECKS)/bad/spare_drop_group.def > $(CHECKS)/bad/spare_report.txt
+	grep -E '^(groups|FAIL)' $(CHECKS)/bad/spare_report.txt
+	grep -q "^FAIL  groups $$(( $(SPARE_GROUPS) - 1 )), settings $(SPARE_GROUPS)$$" $(CHECKS)/bad/spare_report.txt
+	@echo "spare-report-test: the report failed, as it must"
+
 # One spare flop of the final layout put on the core clock and scan enable, off every chain: the
 # floorplan and scan-shift checks must count it as a live flop off the chains, and the check of
 # the spares against their stage must see it rewired.
@@ -35,6 +52,6 @@ spare-check-test: scan-spare-test
 	grep -q '^FAIL  spare_g00_sdfhx1_0/CLK was on spare_g00_lo, is on clk' $(SPARES_SCAN_BAD)_kept.txt
 	@echo "spare-check-test: the check failed, as it must"
 else
-scan-spare-test spare-check-test:
+spare-report spare-report-test scan-spare-test spare-check-test:
 	$(SPARES_MAKE) $@
 endif
