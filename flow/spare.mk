@@ -6,9 +6,32 @@
 # The targets below that need the revision's settings call that make, inside which they do the work.
 
 # Names here start with SPARES_, because the spares stage hashes and exports every SPARE_ variable.
+SPARES_SIGNOFF_DIR = build/signoff_1100_spare
+SPARES_BENCH_LOGS ?= $(SPARES_SIGNOFF_DIR)/bench
 SPARES_MAKE = $(MAKE) --no-print-directory GRADE=1100_spare
 
-.PHONY: spare-report spare-report-test scan-spare-test spare-check-test
+.PHONY: place-1100-spare route-1100-spare final-1100-spare own-checks-1100-spare views-1100-spare \
+  picture-1100-spare spare-report spare-report-test spare-check-test scan-spare-test
+
+place-1100-spare: synth-1100
+	$(SPARES_MAKE) place
+
+route-1100-spare: synth-1100
+	$(SPARES_MAKE) route
+
+final-1100-spare: synth-1100
+	$(SPARES_MAKE) final
+
+# The grade's own checks at its period and targets, and the fabric report
+own-checks-1100-spare:
+	$(SPARES_MAKE) -k own-checks spare-report OWN_TARGETS=scripts/targets_1100.toml CHECK_FUNC_SDC=$(GRADE_SDC) \
+	  CORE_PERIOD_NS=0.909 BENCH_LOGS=$(SPARES_BENCH_LOGS) RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
+
+views-1100-spare:
+	$(SPARES_MAKE) view-files VIEW_FUNC_SDC=$(GRADE_SDC)
+
+picture-1100-spare:
+	$(SPARES_MAKE) layout-picture LAYOUT_PICTURE=runs/layout_routed_1100_spare.png
 
 ifdef SPARE_CELLS
 SPARES_REPORT = python3 scripts/spare_report.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells '$(SPARE_CELLS)' \
