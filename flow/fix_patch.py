@@ -6,10 +6,15 @@ output, and compare what arrives at each register input, macro input, clock-gate
 output port. Where the new synthesis differs, its cone is copied back to the first nets whose
 values the routed netlist already has, and the routed cells that no longer drive anything are
 removed. The result is a Tcl script of database edits for the layout tool.
+
+With --spares the patch is for metal layers only: every new gate must be of a master that the
+spare cells have, new registers go onto spare flops, constants come from the spare groups' tie
+cells, and no cell is removed (a cell left without loads only loses its output net).
 """
 
 import argparse
 import copy
+import fnmatch
 import gzip
 import hashlib
 import itertools
@@ -302,8 +307,9 @@ def random_value(key):
     return shared | ((shared ^ noise) << QUARTER) | (rest << (2 * QUARTER))
 
 
-def simulate(netlist, cells):
-    """Values of every net. Registers, input ports and macro outputs take values keyed by name."""
+def simulate(netlist, cells, held=None):
+    """Values of every net. Registers, input ports and macro outputs take values keyed by name;
+    registers named in held take the value given there."""
     values = {}
     for port in netlist.inputs:
         values[port] = random_value("port:" + port)
@@ -315,6 +321,8 @@ def simulate(netlist, cells):
         kind = cell.kind
         if kind == "register":
             value = random_value("register:" + register_name(name))
+            if held and register_name(name) in held:
+                value = held[register_name(name)]
             first, second, next_state = cell.state
             inputs = {pin: 0 for pin in cell.inputs}
             inputs["D"] = value
@@ -386,6 +394,13 @@ def endpoints(netlist, cells):
 INVERTER = "INVx1_ASAP7_75t_R"
 TIE_LOW = ("TIELOx1_ASAP7_75t_R", "L")
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_R", "H")
+# Gates of the rectifications. A metal-only patch takes the spares' masters instead, and gives up
+# the recipes that no spare can build.
+GATES = {"inv": INVERTER, "and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R",
+         "and2": "AND2x2_ASAP7_75t_R", "or2": "OR2x2_ASAP7_75t_R",
+         "and3": "AND3x1_ASAP7_75t_R", "or3": "OR3x1_ASAP7_75t_R",
+         "and4": "AND4x1_ASAP7_75t_R", "or4": "OR4x1_ASAP7_75t_R"}
+RECIPE_GATES = {"and_not": ["inv", "and"]}
 POOL_LIMIT = 600
 CANDIDATES = 120
 PROOF_LIMIT = 800
@@ -663,6 +678,12 @@ def resubstitute(routed, cells, values, new, new_values, by_value, root, endpoin
         return result
 
     def candidates(net, divisors, need_one, need_zero):
+        for cost, recipe in all_candidates(net, divisors, need_one, need_zero):
+            kind = recipe[0]
+            if kind in ("const0", "const1", "net") or all(gate in GATES for gate in RECIPE_GATES.get(kind, [kind])):
+                yield cost, recipe
+
+    def all_candidates(net, divisors, need_one, need_zero):
         care = need_one | need_zero
         # a term that is no longer wanted: the pin or net tied off
         if not need_one:
@@ -846,16 +867,12 @@ def resubstitute(routed, cells, values, new, new_values, by_value, root, endpoin
     elif kind == "net":
         replacement = recipe[1]
     elif kind == "inv":
-        replacement = new_gate(INVERTER, {"A": recipe[1]})
+        replacement = new_gate(GATES["inv"], {"A": recipe[1]})
     elif kind == "and_not":
-        inverted = new_gate(INVERTER, {"A": recipe[2]})
-        replacement = new_gate("AND2x2_ASAP7_75t_R", {"A": recipe[1], "B": inverted})
+        inverted = new_gate(GATES["inv"], {"A": recipe[2]})
+        replacement = new_gate(GATES["and"], {"A": recipe[1], "B": inverted})
     else:
-        master = {"and": "AND2x2_ASAP7_75t_R", "or": "OR2x2_ASAP7_75t_R",
-                  "and2": "AND2x2_ASAP7_75t_R", "or2": "OR2x2_ASAP7_75t_R",
-                  "and3": "AND3x1_ASAP7_75t_R", "or3": "OR3x1_ASAP7_75t_R",
-                  "and4": "AND4x1_ASAP7_75t_R", "or4": "OR4x1_ASAP7_75t_R"}[kind]
-        replacement = new_gate(master, dict(zip("ABCD", recipe[1:])))
+        replacement = new_gate(GATES[kind], dict(zip("ABCD", recipe[1:])))
     if isinstance(net, tuple):
         rewired.append((net[0], net[1], routed.instances[net[0]][1][net[1]], replacement))
     elif net == root:
@@ -1001,6 +1018,7 @@ def main():
     parser.add_argument("--ignore-ports", nargs="*", default=[],
                         help="output ports that only the routed netlist drives (scan)")
     parser.add_argument("--prefix", default="fix")
+    parser.add_argument("--spares", help="name pattern of the routed netlist's spare cells, for a metal-only patch")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -1017,10 +1035,89 @@ def main():
     sys.exit(f"fix_patch: the patched netlist still differs at {len(wrong)} endpoints, for example {wrong[:5]}")
 
 
+def tie_level(cell):
+    """0 or 1 for a tie cell, else None"""
+    if cell.inputs or cell.kind != "logic" or len(cell.outputs) != 1:
+        return None
+    value = next(iter(cell.outputs.values())).evaluate({})
+    return 1 if value else 0
+
+
+def spare_gates(spare_masters, cells):
+    """The metal gate table: for each recipe, the first spare master of its function"""
+    tables = {"inv": (["A"], lambda a: ~a[0] & MASK), "and": (["A", "B"], lambda a: a[0] & a[1]),
+              "or": (["A", "B"], lambda a: a[0] | a[1])}
+    probes = [0xAAAA, 0xCCCC]
+    gates = {}
+    for kind, (pins, function) in tables.items():
+        for master in sorted(spare_masters):
+            cell = cells[master]
+            if cell.kind != "logic" or sorted(cell.inputs) != pins or list(cell.outputs) != ["Y"]:
+                continue
+            result = cell.outputs["Y"].evaluate(dict(zip(pins, probes))) & 0xFFFF
+            if result == function(probes) & 0xFFFF:
+                gates[kind] = master
+                break
+    if "and" in gates:
+        gates["and2"] = gates["and"]
+    if "or" in gates:
+        gates["or2"] = gates["or"]
+    return gates
+
+
+def spare_flop(spare_masters, cells):
+    """The spare register that stands for a plain D flop with QN: D and QN, scan off at 0"""
+    for master in sorted(spare_masters):
+        cell = cells[master]
+        if cell.kind != "register" or "D" not in cell.inputs or "QN" not in cell.outputs:
+            continue
+        first, second, next_state = cell.state
+        outputs = []
+        for data in (0, MASK):
+            probe = {pin: 0 for pin in cell.inputs}
+            probe["D"] = data
+            state = next_state.evaluate(probe)
+            outputs.append(cell.outputs["QN"].evaluate({first: state, second: ~state & MASK}))
+        if outputs == [MASK, 0]:
+            return master
+    return None
+
+
+def clock_source(new, cells, name):
+    """("port", NAME) or ("gate", INSTANCE) that clocks a register of the new netlist, through
+    buffers and inverters"""
+    net = new.instances[name][1].get("CLK")
+    for _ in range(64):
+        if net is None:
+            break
+        driver = new.driver.get(net)
+        if driver is None:
+            return ("port", net) if net in new.inputs else None
+        master, pins = new.instances[driver[0]]
+        cell = cells[master]
+        if cell.kind == "gate":
+            return ("gate", driver[0].lstrip("\\").rstrip())
+        if cell.kind != "logic" or len(cell.inputs) != 1:
+            break
+        net = pins.get(next(iter(cell.inputs)))
+    return None
+
+
 def build_patch(args, copies):
     cells = read_liberty(args.liberty)
     routed = Netlist(args.routed, args.top, cells)
     new = Netlist(args.new, args.top, cells)
+    metal = bool(args.spares)
+    spare_masters = set()
+    flop_master = None
+    if metal:
+        spares = [name for name in routed.instances if fnmatch.fnmatchcase(name.lstrip("\\").rstrip(), args.spares)]
+        if not spares:
+            sys.exit(f"fix_patch: no instance of {args.routed} matches the spare pattern {args.spares}")
+        spare_masters = {routed.instances[name][0] for name in spares}
+        GATES.clear()
+        GATES.update(spare_gates(spare_masters, cells))
+        flop_master = spare_flop(spare_masters, cells)
     global SALT
     SALT = ""
     SHARED.clear()
@@ -1038,12 +1135,19 @@ def build_patch(args, copies):
     routed_ends = endpoints(routed, cells)
     new_ends = endpoints(new, cells)
     missing = sorted(set(new_ends) - set(routed_ends))
+    new_registers = {}
+    if metal:
+        new_registers = {key: place[0] for key, (place, net) in new_ends.items()
+                         if key in missing and key.startswith("register:")}
+        missing = [key for key in missing if key not in new_registers]
+        if new_registers and flop_master is None:
+            sys.exit("fix_patch: the patch has new registers, and no spare is a D flop with QN")
     if missing:
         sys.exit(f"fix_patch: the new synthesis has endpoints that the routed netlist lacks: {missing[:10]}")
     changed = []
     ignored = tuple("port:" + port for port in args.ignore_ports)
     for key, (place, net) in sorted(new_ends.items()):
-        if key.startswith(ignored):
+        if key.startswith(ignored) or key in new_registers:
             continue
         routed_place, routed_net = routed_ends[key]
         if net is None or routed_net is None:
@@ -1073,9 +1177,27 @@ def build_patch(args, copies):
             continue
         if value in (0, MASK):
             driver = routed.driver.get(net)
-            if driver is None or cells[routed.instances[driver[0]][0]].inputs:
+            if driver is None or cells[routed.instances[driver[0]][0]].inputs or metal:
                 continue
         by_value.setdefault(value, net)
+
+    # A metal-only patch adds long wires to the nets that it reads, so of a signal and the buffered
+    # copies that repair made it reads the copy with the strongest driver, which the added wire
+    # slows the least.
+    if metal:
+        def drive(net):
+            driver = routed.driver.get(net)
+            if driver is None:
+                return 0
+            found = re.search(r"x(\d+)", routed.instances[driver[0]][0])
+            return int(found.group(1)) if found else 0
+        for net, value in sorted(routed_values.items()):
+            driver = routed.driver.get(net)
+            if value not in by_value or net in clock_nets or driver is None:
+                continue
+            master, pins = routed.instances[driver[0]]
+            if master.startswith(("BUF", "INV")) and drive(net) > drive(by_value[value]):
+                by_value[value] = net
 
     # cost of each new net: 0 where the routed netlist has it, else its cell and the cost of its
     # inputs. Every match is proved before it is taken.
@@ -1083,8 +1205,11 @@ def build_patch(args, copies):
     proved = {}
     sys.setrecursionlimit(100000)
 
+    # nets behind a rewired load, which no copy may read (a loop)
+    tainted = set()
+
     def proven_match(net, value):
-        if value not in by_value:
+        if value not in by_value or by_value[value] in tainted:
             return False
         if (net, value) not in proved:
             proved[(net, value)] = prove_equal(work, new, cells, by_value[value], net)
@@ -1098,6 +1223,12 @@ def build_patch(args, copies):
             cost[net] = (0, "match")
             return 0
         driver = new.driver.get(net)
+        if metal and driver and "register:" + register_name(driver[0]) in new_registers:
+            cost[net] = (1, "register")
+            return 1
+        if metal and net in ("1'b0", "1'b1"):
+            cost[net] = (1, "copy")
+            return 1
         if driver is None or cells[new.instances[driver[0]][0]].kind != "logic":
             sys.exit(f"fix_patch: {net} of the new netlist has no match and no logic driver")
         cost[net] = (10 ** 9, "busy")
@@ -1110,6 +1241,7 @@ def build_patch(args, copies):
     added = []
     new_nets = []
     mapped = {}
+    registers = {}
 
     def build(net):
         if net in mapped:
@@ -1125,6 +1257,15 @@ def build_patch(args, copies):
         mapped[net] = output
         routed_values[output] = value
         routed_check[output] = new_check[net]
+        if net in ("1'b0", "1'b1"):
+            master, pin = TIE_HIGH if net == "1'b1" else TIE_LOW
+            added.append((f"{args.prefix}_cell_{len(added)}", master, {pin: output}))
+            return output
+        if how == "register":
+            name, pin = new.driver[net]
+            registers[name] = {pin: output}
+            added.append((name, flop_master, registers[name]))
+            return output
         name, pin = new.driver[net]
         master, pins = new.instances[name]
         connections = {pin: output}
@@ -1154,7 +1295,360 @@ def build_patch(args, copies):
     resubstituted = []
     copied = {}
     near = {}
+    # A metal-only patch is rectified where the change begins, before any endpoint. With the new
+    # registers held at 0 the new netlist must equal the routed one, so a new net that those
+    # registers reach has an old twin: the routed nets with its value at 0. The loads of the twins
+    # that lead only to changed endpoints take the new net, earliest first, as long as the
+    # endpoints behind them come closer to the new netlist. This mends the endpoints with a few
+    # gates where a copy of each endpoint's cone would take hundreds, and every endpoint is proved
+    # afterwards as before.
+    def rectify_at_source():
+        held = {register_name(name): 0 for name in new_registers.values()}
+        SHARED.clear()
+        neutral = simulate(new, cells, held)
+        if any(neutral[net] != routed_values[old] for key, place, old, net in changed):
+            print("fix_patch: the new registers at 0 do not give back the routed netlist; rectifying endpoint by endpoint")
+            return set()
+
+        # depth of each new net from the registers, ports and macros
+        depth = {}
+        for net in new.inputs:
+            depth[net] = 0
+        remaining = dict.fromkeys(new.instances)
+        while remaining:
+            progress = False
+            for name in list(remaining):
+                master, pins = new.instances[name]
+                cell = cells[master]
+                if cell.kind != "logic":
+                    inputs_depth = 0
+                else:
+                    known = [depth.get(other) for pin, other in pins.items() if pin in cell.inputs and other
+                             and not other.startswith("1'b")]
+                    if any(value is None for value in known):
+                        continue
+                    inputs_depth = 1 + max(known, default=0)
+                for pin, other in pins.items():
+                    if other and Netlist.is_output(cell, pin):
+                        depth[other] = inputs_depth
+                del remaining[name]
+                progress = True
+            if not progress:
+                break
+
+        affected = {net for net, value in new_values.items() if value != neutral.get(net, value)}
+        twin_nets = defaultdict(list)
+        for other, value in routed_values.items():
+            if other not in clock_nets and not other.startswith("1'b") and other in work.driver:
+                twin_nets[value].append(other)
+        keys = {}
+        for key, (place, net) in routed_ends.items():
+            if place is not None and not key.startswith(ignored):
+                keys[place] = key
+        wrong = {key for key, place, old, net in changed}
+        changed_keys = set(wrong)
+        mended = set()
+
+        # Candidates: a new net that the new registers reach, whose old value the routed netlist
+        # has; and before those, a mask of one old signal. Where a new gate joins exactly one
+        # changed input with an old signal in its innermost AND or OR (the walk's clear masked
+        # by the guard inside an OAI21 of the clear), that two-input term alone is the change, and
+        # it goes onto the old signal's loads, so that the routed logic behind it stays as it is.
+        def copied(net):
+            return lambda: build(net)
+
+        def masked(kind, changed_net, old_net):
+            def make():
+                inputs = {"A": build(changed_net), "B": build(old_net)}
+                output = f"{args.prefix}_net_{len(new_nets)}"
+                new_nets.append(output)
+                added.append((f"{args.prefix}_cell_{len(added)}", GATES[kind], dict(inputs, Y=output)))
+                return output
+            return make
+
+        candidates = []
+        for net in affected:
+            if net not in new.driver or cells[new.instances[new.driver[net][0]][0]].kind != "logic":
+                continue
+            name, out = new.driver[net]
+            master, pins = new.instances[name]
+            if neutral[net] in by_value or ~neutral[net] & MASK in by_value:
+                candidates.append((depth.get(net, 0), 1, net, neutral[net], (new_values[net], new_check[net]),
+                                   copied(net)))
+            changing = [pin for pin in sorted(cells[master].inputs) if pins.get(pin) in affected]
+            if len(changing) != 1:
+                continue
+            # (!a * !b) is !(a + b), so a term of two inverted inputs is the other gate on the
+            # plain inputs, read inverted.
+            stack = [cells[master].outputs[out].tree]
+            while stack:
+                node = stack.pop()
+                kind = node[0]
+                if kind in ("and", "or") and all(child[0] == "not" and child[1][0] == "var" for child in node[1:]):
+                    node = ({"and": "or", "or": "and"}[kind], node[1][1], node[2][1])
+                if node[0] in ("and", "or") and node[1][0] == "var" and node[2][0] == "var" \
+                        and changing[0] in (node[1][1], node[2][1]) and node[0] in GATES:
+                    other = node[2][1] if node[1][1] == changing[0] else node[1][1]
+                    old_net = pins.get(other)
+                    if old_net in affected or old_net is None or new_values[old_net] not in by_value:
+                        break
+                    operate = (lambda x, y: x & y) if node[0] == "and" else (lambda x, y: x | y)
+                    a = pins[changing[0]]
+                    if operate(neutral[a], neutral[old_net]) != neutral[old_net]:
+                        break
+                    candidates.append((depth.get(a, 0) + 1, 0, f"{node[0]}({a}, {old_net})", neutral[old_net],
+                                       (operate(new_values[a], new_values[old_net]),
+                                        operate(new_check[a], new_check[old_net])),
+                                       masked(node[0], a, old_net)))
+                    break
+                stack.extend(child for child in node[1:] if isinstance(child, tuple))
+        unique = {}
+        for candidate in sorted(candidates, key=lambda item: item[:3]):
+            unique.setdefault(candidate[2], candidate)
+        candidates = sorted(unique.values(), key=lambda item: item[:3])
+
+        def fanout(starts):
+            """Nets behind the given nets, each after its inputs"""
+            order = []
+            seen = set(starts)
+            stack = [(net, False) for net in sorted(starts)]
+            while stack:
+                current, expanded = stack.pop()
+                if expanded:
+                    order.append(current)
+                    continue
+                stack.append((current, True))
+                for load, pin in work.loads.get(current, []):
+                    master, pins = work.instances[load]
+                    if cells[master].kind != "logic":
+                        continue
+                    for out, other in pins.items():
+                        if other and out in cells[master].outputs and other not in seen:
+                            seen.add(other)
+                            stack.append((other, False))
+            order.reverse()
+            return order
+
+        def ends_of(order):
+            return {keys[(load, pin)] for current in order for load, pin in work.loads.get(current, [])
+                    if (load, pin) in keys}
+
+        def loads_of(old_value):
+            """Loads of the routed nets of the old value or its complement that lead only to changed
+            endpoints, with whether each reads the complement.
+            A signal is often read in both polarities and through copies that repair made: only the
+            first of a chain of such copies is rewired, so the copies keep driving their loads."""
+            complement = ~old_value & MASK
+            inverted = set(twin_nets.get(complement, []))
+            group = set(twin_nets.get(old_value, [])) | inverted
+            switched = []
+            pending = []
+            for twin in sorted(group):
+                driver = work.driver.get(twin)
+                if driver:
+                    master, pins = work.instances[driver[0]]
+                    if cells[master].kind == "logic" and len(cells[master].inputs) == 1 and \
+                            pins.get(next(iter(cells[master].inputs))) in group:
+                        continue
+                pending.append(twin)
+            while pending:
+                twin = pending.pop(0)
+                if twin in routed.outputs or twin in clock_nets:
+                    continue
+                for load, pin in sorted(work.loads.get(twin, [])):
+                    master, pins = work.instances[load]
+                    if (load, pin) in keys:
+                        reached = {keys[(load, pin)]}
+                    elif cells[master].kind != "logic":
+                        continue
+                    else:
+                        outputs = [pins[out] for out in cells[master].outputs if pins.get(out)]
+                        reached = ends_of(fanout(outputs))
+                        # a copy whose loads are mixed is followed to its own loads
+                        if not reached <= changed_keys and len(outputs) == 1 and outputs[0] in group:
+                            pending.append(outputs[0])
+                            continue
+                    if reached and reached <= changed_keys and (load, pin) not in switched_loads:
+                        switched.append((load, pin, twin, twin in inverted))
+            return switched
+
+        def trial(choice):
+            """Endpoints behind the chosen loads, whether they differ from the new netlist in fewer
+            values than before on both sets of values, and the values after. An endpoint may differ
+            in other values for a while, since it can read changed nets that later choices take."""
+            overrides = {}
+            for candidate, switched in choice:
+                for load, pin, twin, inverted in switched:
+                    overrides[(load, pin)] = (candidate[4], inverted)
+            starts = set()
+            direct = set()
+            for load, pin in overrides:
+                if (load, pin) in keys:
+                    direct.add(keys[(load, pin)])
+                    continue
+                master, pins = work.instances[load]
+                starts |= {pins[out] for out in cells[master].outputs if pins.get(out)}
+            order = fanout(starts)
+            reached = ends_of(order) | direct
+            if not reached & wrong:
+                return reached, False, None
+            improved = True
+            results = []
+            for index, (known, new_known) in enumerate(((routed_values, new_values), (routed_check, new_check))):
+                def pin_value(load, pin, other):
+                    if (load, pin) in overrides:
+                        values, inverted = overrides[(load, pin)]
+                        return ~values[index] & MASK if inverted else values[index]
+                    return local.get(other, known.get(other, 0))
+                local = {}
+                for current in order:
+                    name, pin = work.driver[current]
+                    master, pins = work.instances[name]
+                    inputs = {p: pin_value(name, p, other) for p, other in pins.items()
+                              if p in cells[master].inputs and other}
+                    outputs = evaluate(cells, master, inputs)
+                    for p, other in pins.items():
+                        if p in outputs and other:
+                            local[other] = outputs[p]
+                results.append(local)
+                total_before = total_after = 0
+                for key in sorted(reached):
+                    place, _ = routed_ends[key]
+                    end_net = endpoint_net(work, routed_ends[key])
+                    now = pin_value(place[0], place[1], end_net) if place in overrides else \
+                        local.get(end_net, known.get(end_net))
+                    total_before += bin(known.get(end_net) ^ new_known[new_ends[key][1]]).count("1")
+                    total_after += bin(now ^ new_known[new_ends[key][1]]).count("1")
+                improved &= total_after < total_before
+            return reached, improved, results
+
+        def take(choice, results, reached):
+            nonlocal wrong
+            starts = set()
+            for candidate, switched in choice:
+                for load, pin, twin, inverted in switched:
+                    if (load, pin) not in keys:
+                        master, pins = work.instances[load]
+                        starts |= {pins[out] for out in cells[master].outputs if pins.get(out)}
+            behind = set(fanout(starts))
+            tainted.update(behind)
+            for other in [other for other, target in mapped.items() if target in tainted]:
+                del mapped[other]
+            for other in [other for other, (_, how) in cost.items()
+                          if how == "match" and by_value.get(new_values[other]) in tainted]:
+                del cost[other]
+            for candidate, switched in choice:
+                _, _, label, _, values, make = candidate
+                first_added = len(added)
+                # A net that earlier choices already gave the new values (the masked clear, which
+                # a copy of the old clear elsewhere needs) is read as it is, instead of a new copy.
+                need = sorted({inverted for _, _, _, inverted in switched})
+                replacements = {}
+                for inverted in need:
+                    flip = MASK if inverted else 0
+                    ready = sorted(other for other, value in routed_values.items()
+                                   if value == values[0] ^ flip and routed_check.get(other) == values[1] ^ flip
+                                   and other not in behind and other not in clock_nets and other in work.driver)
+                    if ready:
+                        replacements[inverted] = ready[0]
+                for inverted in need:
+                    if inverted in replacements:
+                        continue
+                    if not inverted and True not in replacements:
+                        replacements[False] = make()
+                        routed_values.setdefault(replacements[False], values[0])
+                        routed_check.setdefault(replacements[False], values[1])
+                        continue
+                    if not replacements:
+                        replacements[False] = make()
+                        routed_values.setdefault(replacements[False], values[0])
+                        routed_check.setdefault(replacements[False], values[1])
+                    flip = MASK if inverted else 0
+                    output = f"{args.prefix}_net_{len(new_nets)}"
+                    new_nets.append(output)
+                    added.append((f"{args.prefix}_cell_{len(added)}", GATES["inv"],
+                                  {"A": replacements[not inverted], "Y": output}))
+                    routed_values[output] = values[0] ^ flip
+                    routed_check[output] = values[1] ^ flip
+                    replacements[inverted] = output
+                for name, master, connections in added[first_added:]:
+                    work.instances[name] = (master, dict(connections))
+                    for cell_pin, cell_net in connections.items():
+                        if cell_pin in cells[master].outputs:
+                            work.driver[cell_net] = (name, cell_pin)
+                        else:
+                            work.loads[cell_net].append((name, cell_pin))
+                    near[name] = switched[0][0]
+                moved = []
+                for load, pin, twin, inverted in switched:
+                    switched_loads.add((load, pin))
+                    replacement = replacements[inverted]
+                    if replacement == twin:
+                        continue
+                    rewired.append((load, pin, twin, replacement))
+                    work.instances[load][1][pin] = replacement
+                    work.loads[twin] = [other for other in work.loads[twin] if other != (load, pin)]
+                    work.loads[replacement].append((load, pin))
+                    moved.append(twin)
+                if moved:
+                    print(f"fix_patch: {len(moved)} loads of {', '.join(sorted(set(moved)))} take {label} of the new netlist")
+            routed_values.update(results[0])
+            routed_check.update(results[1])
+            now = {key for key in reached
+                   if routed_values.get(endpoint_net(work, routed_ends[key])) == new_values[new_ends[key][1]]
+                   and routed_check.get(endpoint_net(work, routed_ends[key])) == new_check[new_ends[key][1]]}
+            mended.update(now)
+            wrong -= now
+
+        # Candidates of one depth are tried together first, since an endpoint can read several of
+        # them (a bank's enable reads the clears of both its slots), and then one at a time.
+        switched_loads = set()
+        groups = defaultdict(list)
+        for candidate in candidates:
+            groups[candidate[:2]].append(candidate)
+        for level in sorted(groups):
+            if not wrong:
+                break
+            choice = []
+            claimed = set()
+            for candidate in groups[level]:
+                switched = [item for item in loads_of(candidate[3]) if item[:2] not in claimed]
+                if switched:
+                    claimed |= {item[:2] for item in switched}
+                    choice.append((candidate, switched))
+            if not choice:
+                continue
+            reached, improved, results = trial(choice)
+            if improved:
+                take(choice, results, reached)
+                continue
+            for candidate, _ in choice:
+                if not wrong:
+                    break
+                switched = loads_of(candidate[3])
+                if not switched:
+                    continue
+                reached, improved, results = trial([(candidate, switched)])
+                if improved:
+                    take([(candidate, switched)], results, reached)
+        print(f"fix_patch: {len(mended)} endpoints mended where the change begins, {len(wrong)} left")
+        return mended
+
+    at_source = set()
+    if metal and new_registers and not copies:
+        at_source = rectify_at_source()
+        if at_source:
+            SALT = ""
+            SHARED.clear()
+            routed_values.update(simulate(work, cells))
+            SALT = "check:"
+            SHARED.clear()
+            routed_check.update(simulate(work, cells))
+            SALT = ""
+            SHARED.clear()
     for key, (instance, pin), old_net, net in changed:
+        if key in at_source and prove_equal(work, new, cells, work.instances[instance][1][pin], net):
+            continue
         first_added = len(added)
         first_rewired = len(rewired)
         if key not in copies and resubstitute(work, cells, routed_values, new, new_values, by_value, old_net, (instance, pin), net,
@@ -1179,12 +1673,65 @@ def build_patch(args, copies):
         if not prove_equal(work, new, cells, work.instances[instance][1][pin], net):
             return [key]
 
+    # New registers, each on a spare flop: the ones that the cones reach, then the rest, and the
+    # data input of each copied from the new netlist
+    sources = {}
+    pending = sorted(new_registers.items())
+    while pending:
+        key, name = pending.pop(0)
+        first_added = len(added)
+        created_here = name not in registers
+        if created_here:
+            outputs = [net for pin, net in sorted(new.instances[name][1].items())
+                       if net and pin in cells[new.instances[name][0]].outputs]
+            if outputs:
+                build(outputs[0])
+            else:
+                registers[name] = {}
+                added.append((name, flop_master, registers[name]))
+        master = new.instances[name][0]
+        if sorted(cells[master].inputs) != ["CLK", "D"] or list(cells[master].outputs) != ["QN"]:
+            sys.exit(f"fix_patch: new register {name.lstrip(chr(92)).rstrip()} is a {master}, and only a D flop "
+                     f"with QN has a spare ({flop_master})")
+        sources[name] = clock_source(new, cells, name)
+        if sources[name] is None or (sources[name][0] == "gate" and not any(
+                other.lstrip("\\").rstrip() == sources[name][1] for other in routed.instances)) \
+                or (sources[name][0] == "port" and sources[name][1] not in routed.inputs):
+            sys.exit(f"fix_patch: the clock of new register {name.lstrip(chr(92)).rstrip()} comes from no port "
+                     f"or clock gate of the routed netlist ({sources[name]})")
+        data = build(new.instances[name][1]["D"])
+        registers[name]["D"] = data
+        for cell_name, cell_master, connections in added[first_added:]:
+            work.instances[cell_name] = (cell_master, dict(connections))
+            for cell_pin, cell_net in connections.items():
+                if cell_pin in cells[cell_master].outputs:
+                    work.driver[cell_net] = (cell_name, cell_pin)
+                else:
+                    work.loads[cell_net].append((cell_name, cell_pin))
+            near.setdefault(cell_name, changed[-1][1][0] if changed else name)
+        if not created_here:
+            work.instances[name] = (flop_master, dict(registers[name]))
+            work.loads[data].append((name, "D"))
+        if not prove_equal(work, new, cells, data, new.instances[name][1]["D"]):
+            return [key]
+    for key, name in new_registers.items():
+        routed_ends[key] = ((name, "D"), registers[name]["D"])
+
+    # Every gate of a metal-only patch needs a spare of its master.
+    if metal:
+        lacking = sorted({master for name, master, _ in added
+                          if master not in spare_masters and tie_level(cells[master]) is None
+                          and name not in registers})
+        if lacking:
+            sys.exit(f"fix_patch: the patch needs {', '.join(lacking)}, of which no spare is; synthesize the new RTL "
+                     f"on the spare masters alone ({', '.join(sorted(spare_masters))})")
+
     # cells of the routed netlist that drive nothing once the endpoints are rewired
     loads = work.loads
     ports = set(routed.outputs)
     removed = []
     touched = set(old for _, _, old, _ in rewired) | set(net for _, _, _, net in rewired)
-    dead = [old for _, _, old, _ in rewired]
+    dead = [old for _, _, old, _ in rewired] if not metal else []
     while dead:
         net = dead.pop()
         if loads.get(net) or net in ports or net not in work.driver:
@@ -1206,12 +1753,14 @@ def build_patch(args, copies):
                 loads[other] = [load for load in loads[other] if load != (name, pin)]
                 dead.append(other)
     unused_new = [name for name, master, connections in added
-                  if not any(loads.get(net) for pin, net in connections.items() if pin in cells[master].outputs)]
+                  if not any(loads.get(net) for pin, net in connections.items() if pin in cells[master].outputs)
+                  and name not in registers]
     if unused_new:
         sys.exit(f"fix_patch: new cells that drive nothing: {unused_new[:5]}")
     touched = sorted(net for net in touched if not net.startswith(f"{args.prefix}_net_"))
+    # In a metal-only patch a routed cell left without loads stays, and only its output net goes.
     unused = sorted(net for net in touched
-                    if not loads.get(net) and (net not in work.driver or work.driver[net][0] in removed)
+                    if not loads.get(net) and (net not in work.driver or work.driver[net][0] in removed or metal)
                     and net not in ports and net not in routed.inputs)
 
     # The patched netlist again, on values that the patch was not built from
@@ -1241,16 +1790,34 @@ def build_patch(args, copies):
     def tcl(name):
         return "{" + odb_name(name) + "}"
 
+    constants = {}
+    if metal:
+        for name, master, connections in added:
+            if tie_level(cells[master]) is not None:
+                constants.update((net, tie_level(cells[master])) for net in connections.values())
+
     with open(args.tcl, "w") as script:
         script.write(f"# Generated by flow/fix_patch.py from {args.routed} and {args.new}; do not edit\n")
         script.write(f"set fix_new_cells {{}}\nset fix_touched_nets {{}}\n\n")
         script.write("# nets\n")
         for net in new_nets:
             script.write(f"fix_net {net}\n")
+        if metal:
+            script.write("\n# constants, each pin from the tie cells of the spare group nearest to it\n")
+            for net, level in sorted(constants.items()):
+                script.write(f"fix_constant {net} {level}\n")
         script.write("\n# cells, each with the cell that it is placed near when its nets give no place\n")
         for name, master, connections in added:
+            if name in registers or (metal and tie_level(cells[master]) is not None):
+                continue
             pins = " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(connections.items()))
             script.write(f"fix_cell {name} {master} {{{pins}}} {tcl(near[name])}\n")
+        if metal:
+            script.write("\n# registers, each on a spare flop with a clock from the tree of its source\n")
+            for name, connections in sorted(registers.items()):
+                pins = " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(connections.items()))
+                script.write(f"fix_register {tcl(name)} {flop_master} {{{pins}}} {tcl(near[name])} "
+                             f"{{{' '.join(sources[name])}}}\n")
         script.write("\n# endpoints\n")
         for instance, pin, old_net, net in rewired:
             script.write(f"fix_rewire {tcl(instance)} {pin} {tcl(net)}\n")
@@ -1269,7 +1836,8 @@ def build_patch(args, copies):
         report.write(f"endpoints compared: {len(new_ends)}\n")
         report.write(f"endpoints changed: {len(changed)}\n")
         for key, (instance, pin), old_net, net in changed:
-            how = "rectified in its old cone" if key in resubstituted else f"from {copied[key]}"
+            how = "rectified in its old cone" if key in resubstituted else \
+                "mended where the change begins" if key not in copied else f"from {copied[key]}"
             report.write(f"  {key} ({instance.lstrip(chr(92)).rstrip()}/{pin}) {how}\n")
         report.write(f"endpoints rectified by one net or gate: {len(resubstituted)}\n")
         report.write(f"cells added: {len(added)}\n")
@@ -1278,6 +1846,16 @@ def build_patch(args, copies):
         report.write(f"cells removed: {len(removed)}\n")
         for name in removed:
             report.write(f"  {name.lstrip(chr(92)).rstrip()} {routed.instances[name][0]}\n")
+        if metal:
+            report.write(f"registers added on spare flops: {len(registers)}\n")
+            for name in sorted(registers):
+                report.write(f"  {name.lstrip(chr(92)).rstrip()} {new.instances[name][0]} on {flop_master}, "
+                             f"clock from {' '.join(sources[name])}\n")
+            report.write(f"constants from spare tie cells: {len(constants)}\n")
+            kept = sorted(work.driver[net][0].lstrip(chr(92)).rstrip() for net in unused if net in work.driver)
+            report.write(f"cells kept with their output open: {len(kept)}\n")
+            for name in kept:
+                report.write(f"  {name}\n")
         report.write(f"nets added: {len(new_nets)}, removed: {len(unused)}, rewired: {len(touched)}\n")
     print(f"fix_patch: {len(changed)} endpoints changed, {len(added)} cells added, {len(removed)} removed")
     return []
