@@ -290,7 +290,8 @@ include flow/fix.mk
 
 # Equivalence of each final layout of the patched RTL (both functional ECOs and the 1.1 GHz
 # grade) with that RTL, as make equiv proves the placed base against the frozen RTL: $(1) name,
-# $(2) build folder of the revision, $(3) its synthesis folder, $(4) what builds that synthesis
+# $(2) build folder of the revision, $(3) its synthesis folder, $(4) what builds that synthesis,
+# $(5) its RTL files when they are not release 1.1's patched copy
 define equiv_fix
 .PHONY: equiv-$(1)
 equiv-$(1): $(2)/final/$(DESIGN).def $(4)
@@ -301,7 +302,7 @@ equiv-$(1): $(2)/final/$(DESIGN).def $(4)
 	  > $(2)/equiv/netlist.log 2>&1 || { tail -n 20 $(2)/equiv/netlist.log; exit 1; }
 	$$(DROP_SCAN_OUTPUTS) $(2)/equiv/final.v $(2)/equiv/in/dpe.v dpe scan_out
 	@$$(REFERENCE_RUN) -o $(2)/equiv/in/reference.v --findings $(2)/equiv/in/reference.findings \
-	  $(FIX_RTL_FILES) > $(2)/equiv/reference.log 2>&1 || { tail -n 20 $(2)/equiv/reference.log; exit 1; }
+	  $(if $(5),$(5),$(FIX_RTL_FILES)) > $(2)/equiv/reference.log 2>&1 || { tail -n 20 $(2)/equiv/reference.log; exit 1; }
 	cp -r $(3)/stages $(2)/equiv/in/stages
 	@{ cat $$(EQUIV_JOB); \
 	  echo "liberty_files: $$(call yaml_list,$$(EQUIV_LIBS))"; \
