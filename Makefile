@@ -144,19 +144,21 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 model:
 	bash model/run.sh
 
-# Sign-off of every revision. The five layouts are built first, in one make. The sign-off runs
-# of the four 1.0 and 1.1 revisions then go two at a time, at SIGNOFF_PARALLEL_THREADS each: most
-# of a run is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the
-# machine's 47 GB (run g2), so two fit only at fewer threads: two at -j 4 reached 44.2 GB where
-# their extractions overlapped (run g3). The grade's run follows, beside the
-# proofs and own checks of the first four, which go one revision at a time so that no two makes
-# read the layouts' stage hashes at once. Every check runs whatever the verdicts, and each run's
-# output goes to its folder's .log (SIGNOFF_ARGS=--record renews runs/signoff.csv).
+# Sign-off of every revision. The seven layouts are built first, in one make. The sign-off runs
+# then go two at a time, at SIGNOFF_PARALLEL_THREADS each, with nothing beside them: most of a run
+# is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the machine's
+# 47 GB (run g2), so two fit only at fewer threads, and two at -j 4 reached 44.2 GB where their
+# extractions overlapped (run g3). The last revision's run follows at THREADS, beside the proofs
+# and own checks of the first six, which go one revision at a time so that no two makes read the
+# layouts' stage hashes at once. Every check runs whatever the verdicts, and each run's output
+# goes to its folder's .log (SIGNOFF_ARGS=--record renews runs/signoff.csv).
 SIGNOFF_DIR := build/signoff
 ECO_SIGNOFF_DIR := build/signoff_eco
 FIX_SIGNOFF_DIR := build/signoff_fix
 ECO_FIX_SIGNOFF_DIR := build/signoff_eco_fix
 GRADE_SIGNOFF_DIR := build/signoff_1100
+SPARE_SIGNOFF_DIR := build/signoff_1100_spare
+METAL_SIGNOFF_DIR := build/signoff_1100_metal
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_PARALLEL_THREADS ?= 4
@@ -164,18 +166,23 @@ SIGNOFF_PARALLEL_THREADS ?= 4
 OWN_CHECK_JOBS ?= 3
 
 # revision: configuration and output folder
-SIGNOFF_REVISIONS = base eco fix eco-fix 1100
-SIGNOFF_FIRST = base eco fix eco-fix
+SIGNOFF_REVISIONS = base eco fix eco-fix 1100 1100-spare 1100-metal
+SIGNOFF_FIRST = base eco fix eco-fix 1100 1100-spare
+SIGNOFF_LAST = 1100-metal
 signoff_config_base = signoff/dpe.toml
 signoff_config_eco = signoff/dpe_eco.toml
 signoff_config_fix = signoff/dpe_fix.toml
 signoff_config_eco-fix = signoff/dpe_eco_fix.toml
 signoff_config_1100 = signoff/dpe_1100.toml
+signoff_config_1100-spare = signoff/dpe_1100_spare.toml
+signoff_config_1100-metal = signoff/dpe_1100_metal.toml
 signoff_out_base = $(SIGNOFF_DIR)
 signoff_out_eco = $(ECO_SIGNOFF_DIR)
 signoff_out_fix = $(FIX_SIGNOFF_DIR)
 signoff_out_eco-fix = $(ECO_FIX_SIGNOFF_DIR)
 signoff_out_1100 = $(GRADE_SIGNOFF_DIR)
+signoff_out_1100-spare = $(SPARE_SIGNOFF_DIR)
+signoff_out_1100-metal = $(METAL_SIGNOFF_DIR)
 
 .PHONY: signoff-layouts $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision) signoff-checks-$(revision))
 
@@ -184,17 +191,17 @@ signoff:
 	$(MAKE) signoff-layouts || exit 1; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_FIRST)) \
 	  SIGNOFF_THREADS=$(SIGNOFF_PARALLEL_THREADS) || status=1; \
-	$(MAKE) signoff-run-1100 & grade=$$!; \
+	$(MAKE) signoff-run-$(SIGNOFF_LAST) & last=$$!; \
 	for revision in $(SIGNOFF_FIRST); do \
 	  $(MAKE) signoff-checks-$$revision || status=1; \
 	done; \
-	wait $$grade || status=1; \
-	$(MAKE) signoff-checks-1100 || status=1; \
+	wait $$last || status=1; \
+	$(MAKE) signoff-checks-$(SIGNOFF_LAST) || status=1; \
 	grep -h -E '^SIGNOFF' $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_out_$(revision)).log) || status=1; \
 	echo "signoff: every revision in $$(( ($$(date +%s) - start) / 60 )) min, status $$status"; \
 	exit $$status
 
-signoff-layouts: final eco fix-base fix-eco final-1100
+signoff-layouts: final eco fix-base fix-eco final-1100 final-1100-spare final-1100-metal
 
 # One sign-off run, with no layout rule behind it, so that runs can go side by side
 SIGNOFF_THREADS ?= $(THREADS)
@@ -235,6 +242,21 @@ signoff-checks-1100:
 	status=0; \
 	$(MAKE) equiv-1100 || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100 || status=1; \
+	exit $$status
+
+# Release 1.3: the spare layout, proved against the patched RTL of 1.1, and the metal-only ECO,
+# proved against the fixed RTL, with the list of the mask layers that the ECO changed
+signoff-checks-1100-spare:
+	status=0; \
+	$(MAKE) equiv-1100-spare || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100-spare SPARES_BENCH_LOGS=$(SPARE_SIGNOFF_DIR)/bench || status=1; \
+	exit $$status
+
+signoff-checks-1100-metal:
+	status=0; \
+	$(MAKE) equiv-1100-metal || status=1; \
+	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100-metal || status=1; \
+	$(MAKE) mask-list || status=1; \
 	exit $$status
 
 # One revision alone: its layout, its sign-off at THREADS, its proofs and checks
@@ -321,5 +343,6 @@ include flow/metal.mk
 include flow/grade.mk
 $(eval $(call equiv_fix,1100,$(GRADE_BUILD),$(GRADE_SYNTH_DIR),))
 
-# release 1.3: the grade laid out afresh with spare cells
+# release 1.3: the grade laid out afresh with spare cells, proved against the patched RTL of 1.1
 include flow/spare.mk
+$(eval $(call equiv_fix,1100-spare,build/$(DESIGN)_1100_spare,$(GRADE_SYNTH_DIR),))
