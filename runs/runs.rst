@@ -373,3 +373,14 @@ this folder.
      - 0 (sign-off routing check)
      - 91,640 standard cells, 8.9% SLVT
      - 13,655 cells, 54.2% of free area
+   * - ``m1`` metal-only ECO, first layout (seven tries)
+     - fixed RTL of 8118896 on the layout of ``dpe-1100-spare``
+     - ECO to GDS; sign-off frozen, equiv, structure and slack, proof and own
+       checks but latency passed
+     - +16.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - \-
+     - \-
+     - 60 spares used (52 gates, 8 flops renamed as their registers), no cell added, removed or moved
+     - \-
