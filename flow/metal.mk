@@ -125,8 +125,8 @@ $(METAL_FINAL)/$(DESIGN).png: $(METAL_FINAL)/picture.sha256
 # Equivalence of the final netlist with the fixed RTL, as the grade's is proved
 $(eval $(call equiv_fix,1100-metal,$(METAL_BUILD),$(METAL_SYNTH_DIR),$(METAL_BUILD_STAMPS)/synth.done,$(METAL_RTL_FILES)))
 
-# The grade's own checks on the metal layout, at the grade's period and targets
-METAL_SIGNOFF_DIR = build/signoff_1100_metal
+# The grade's own checks on the metal layout, at the grade's period and targets, with the bench
+# logs of its sign-off (METAL_SIGNOFF_DIR, beside the other revisions' sign-off folders)
 own-checks-1100-metal: $(METAL_FINAL)/$(DESIGN).def
 	$(GRADE_MAKE) -k own-checks OWN_TARGETS=scripts/targets_1100.toml CHECK_FUNC_SDC=$(GRADE_SDC) CORE_PERIOD_NS=0.909 \
 	  FINAL_DEF=$(METAL_FINAL)/$(DESIGN).def FINAL_NETLIST=$(METAL_FINAL)/$(DESIGN).v CHECKS=$(METAL_BUILD)/checks \
