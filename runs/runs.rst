@@ -373,6 +373,26 @@ this folder.
      - 0 (sign-off routing check)
      - 91,640 standard cells, 8.9% SLVT
      - 13,655 cells, 54.2% of free area
+   * - ``s1`` spare-cell layout, first (hold target 14 ps)
+     - RTL of ``dpe-1100`` (release 1.1 patched), synthesis of g1
+     - route and repair; sign-off slack check only
+     - +25.3 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 254 edges, all with free tracks
+     - 0
+     - 94 spare groups, 2,256 spare cells
+     - \-
+   * - ``s2`` spare-cell layout, hold target 15 ps, and its record
+     - as ``s1``
+     - whole sign-off PASS (29 checks, 2 faults caught, ``--record``); proof and own checks
+     - +25.3 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 254 edges, all with free tracks
+     - 0 (sign-off routing check)
+     - 96,461 placed, 7.8% SLVT
+     - 14,045 cells, 55.8% of free area (54.7% without the fabric)
    * - ``m1`` metal-only ECO, first layout (seven tries)
      - fixed RTL of 8118896 on the layout of ``dpe-1100-spare``
      - ECO to GDS; sign-off frozen, equiv, structure and slack, proof and own
