@@ -376,7 +376,7 @@ this folder.
    * - ``s1`` spare-cell layout, first (hold target 14 ps)
      - RTL of ``dpe-1100`` (release 1.1 patched), synthesis of g1
      - route and repair; sign-off slack check only
-     - +25.3 (sign-off)
+     - not kept
      - 0
      - +11.6 (sign-off)
      - 254 edges, all with free tracks
