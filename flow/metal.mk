@@ -103,6 +103,12 @@ $(METAL_FINAL)/$(DESIGN).def: $(METAL_FINAL)/inputs.sha256
 
 $(METAL_FINAL)/$(DESIGN).odb $(METAL_FINAL)/$(DESIGN).v: $(METAL_FINAL)/$(DESIGN).def ;
 
+# The routed spare layout, built by a make with that revision's settings, so that a clean
+# checkout can run this stage alone and a make of all layouts sees the files once they exist
+ifneq ($(GRADE),1100_spare)
+$(METAL_START)/$(DESIGN).odb $(METAL_START)/$(DESIGN).v $(METAL_START)/$(DESIGN).def: final-1100-spare ;
+endif
+
 # Wire length by layer of the nets that the ECO rewired or whose wires moved, and of every net
 $(METAL_FINAL)/wires.rpt: $(METAL_FINAL)/$(DESIGN).def flow/wire_change.py
 	python3 flow/wire_change.py --before $(METAL_START)/$(DESIGN).def --after $< --nets $(@D)/nets_changed.txt \
