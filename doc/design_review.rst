@@ -465,6 +465,87 @@ that meets a fill no rule; the fix below went into the RTL patch.
        simulation of both netlists
      - Fixed
 
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3 (the spare-cell layout of the 1.1 GHz grade and a
+metal-only fix on it) was reviewed before its fix was written, with the grade's
+signed-off figures and the scan structure in hand. The review worked a spare flop
+through the scan stage and the scan checks, the fix's mask at the register input
+and at its output, the directed test against the locked bench and the design
+descriptions, the hold margin of the grade against a reroute, and the release run
+of seven revisions against the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 26 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R28
+     - Spare scan flops off every chain make the scan-shift and floorplan checks
+       fail, and inserted before the scan stage they stop it (no scan twin). A
+       spare flop used by the ECO holds state off every chain, so the design
+       would lose full scan.
+     - Serious
+     - The groups go in after scan and before global placement, fixed. The scan
+       checks set a dead spare flop aside by its structure (clock and scan enable
+       on a tie cell, output unloaded), never by its name. The ECO stitches each
+       flop that it uses into a chain of its clock in metal.
+     - Scan shift through all 16 chains on both revisions, with the eight used
+       flops in chains in ``dpe-1100-metal``; ``make scan-spare-test`` puts one
+       spare flop on ``clk`` and ``scan_en`` off every chain, and both checks
+       fail on it
+     - Fixed
+   * - R29
+     - The mask at the ``walk_clear`` register's input lands on the grade's worst
+       register path (+65 ps), where a spare 30 um away costs about 45 ps a bit.
+       A mask per bank pair, as ``clear_lost`` works, skips the other slot's
+       in-range clear, so a stale window outlives the Invalidation Completion.
+     - Serious
+     - A mask per entry (word and slot), after the ``walk_clear`` register, where
+       the path to the window banks has about +112 ps.
+     - ``walk_fill`` (a fill at every offset from 2 to 20 cycles after the take,
+       with an in-range entry in the other slot, and a second sweep with a fill
+       of another word in the same bank); sign-off timing of
+       ``dpe-1100-metal``
+     - Fixed
+   * - R30
+     - The directed test, added to the locked bench or to release 1.1's bench
+       patch, fails the four signed-off revisions that keep the weakness, and each
+       design description already holds 12 runs, the most allowed.
+     - Serious
+     - A fourth patch in ``eco/`` that only the fixed copy applies, inside the
+       existing invalidation run, and a project fault that takes the fix out.
+     - The fault ``fill_guard_removed`` fails ``walk_fill`` at offsets 13 and 14
+       (faults check of ``dpe-1100-metal``); the other revisions' benches and
+       design descriptions are unchanged
+     - Fixed
+   * - R31
+     - The grade signed off with +7.4 ps of hold at FF on a ``u_inval`` scan
+       input, 2.4 ps above the hand-off margin, in the unit that the ECO reroutes.
+       A reroute can move a neighbour's hold by a few ps, and metal can add no
+       hold buffer.
+     - Serious
+     - The spare layout is repaired to about +12 ps of hold at sign-off, and a
+       path that the reroute degrades gets a spare delay cell.
+     - Sign-off of both revisions (hold at FF in both modes)
+     - Fixed
+   * - R32
+     - Two partial clean-checkout runs are not the one ``make signoff`` run that
+       signs the design off, and seven revisions in one run come to about five
+       and a half hours.
+     - Serious
+     - One run: the layouts first, the sign-offs two at a time at 4 threads with
+       nothing beside a pair, the own checks beside the last. It is started at
+       the beginning of a session with nothing else on the machine.
+     - The release run's record, with its wall time and memory peak
+     - Open until that run
+
 Findings without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
