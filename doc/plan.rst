@@ -1169,8 +1169,8 @@ What a late fix needs
 The fabric is sized from the changes that late fixes make, not from the one fix
 below. The functional ECO of release 1.1 added 54 cells for 29 endpoints: 17
 AND2, 13 AO32, 3 AO21, 2 AO332, 2 AND4, 3 NAND2, one NOR2, OA211, AO221 and AND3,
-two inverters and 8 tie cells, in ``u_inval`` and ``u_req_arb``. The AND-OR cells each map onto one AOI or OAI and an inverter, or
-onto two NAND2. Beyond that, a late fix is usually a gate in a path, an inverted
+two inverters and 8 tie cells, in ``u_inval`` and ``u_req_arb``. The AND-OR
+cells each map onto one AOI or OAI and an inverter, or onto two NAND2. Beyond that, a late fix is usually a gate in a path, an inverted
 polarity, a state bit (a flop that sees the same clock as its neighbours) or a
 hold delay on a path whose wires moved. A group therefore holds:
 
@@ -1310,6 +1310,27 @@ has about 100 ps to spare.
 
 The mask list compares the two GDS files layer by layer and must name metal and
 via layers only. It goes into the hand-off notes.
+
+As built
+~~~~~~~~
+
+The grid came out at 94 groups, not about 63. Dividing the free area by the grid
+square had left the channels between macros and the strips along the core without
+a group: at 63 groups some rows there lay 56 to 93 um from one. Each grid point
+that falls on a macro, a halo or the notch now moves into the free part of its
+square, and the 94 groups reach every row within 14.6 um. They hold 2,256 cells
+and 256 um2, 1.9% of the cell area, and utilization is 55.8% with the fabric and
+54.7% without it (run s2). The spare layout signed off with +25.3 ps of setup and
++12.0 ps of hold once the repair aimed at 15 ps of hold on extracted wires.
+
+The fix changes 62 endpoints behind the walk's clear (the window banks' pins, the
+context banks' enables, fetch and landing bits), and copying each one's cone, as
+release 1.1's engine did, needed 1,461 cells. With the new registers held at 0 the
+new netlist equals the old one, so the engine now builds the patch where the
+change begins: four OR2 spares mask ``walk_clear`` at its one load in each bank's clear,
+and the two new registers' inputs are copied from the new synthesis. The patch
+took 52 gates and 8 flops within 44 um, needed no delay cell, and rerouted 205
+nets (3,710 um more wire, 0.39%) on M2 to M7 (run m1).
 
 Integration requirements
 ------------------------
