@@ -9,7 +9,7 @@ include tools/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-function-fix ci-function-1100 ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-function-fix ci-function-1100 ci-function-metal ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -302,6 +302,10 @@ ci-function-fix: fix-source
 # the bench of release 1.2 at the 1.1 GHz grade's period, on the same patched copy
 ci-function-1100: fix-source
 	signoff run signoff/dpe_1100.toml --only lock,design,bench --out build/signoff_ci_1100 -j $(THREADS)
+
+# the bench of release 1.3 on the fixed copy, with the directed test of its fix
+ci-function-metal: metal-source
+	signoff run signoff/dpe_1100_metal.toml --only lock,design,bench --out build/signoff_ci_metal -j $(THREADS)
 
 ci-equiv: equiv
 

@@ -11,7 +11,7 @@ VIEW_SHIFT_SDC = constraints/shift.sdc
 VIEW_LAYOUT = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).spef
 
 # Every revision, each into its own build folder
-views: views-base views-eco views-fix views-eco-fix views-1100
+views: views-base views-eco views-fix views-eco-fix views-1100 views-1100-spare views-1100-metal
 
 views-base:
 	$(MAKE) --no-print-directory view-files
