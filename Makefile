@@ -48,7 +48,7 @@ synth: $(STAMP_DIR)/synth.done
 
 $(SYNTH_DIR)/dpe.v: $(STAMP_DIR)/synth.done
 
-$(STAMP_DIR)/synth: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(STAMP_DIR)/synth: $(RTL_FILES) $(call sdc_files,$(SYNTH_SDC)) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
 # One synthesis: $(1) folder, $(2) RTL files, $(3) constraints (default SYNTH_SDC)
@@ -105,7 +105,7 @@ EARLY_DIR := build/signoff_early
 early: $(STAMP_DIR)/early.done
 
 $(STAMP_DIR)/early: $(EARLY_INPUT) signoff/dpe.toml signoff/dpe.limits.toml design.json \
-  constraints/func.sdc constraints/shift.sdc FORCE
+  $(call sdc_files,constraints/func.sdc constraints/shift.sdc) FORCE
 	$(call content_stamp,$(EARLY_INPUT))
 
 $(STAMP_DIR)/early.done: $(STAMP_DIR)/early

@@ -47,7 +47,7 @@ $(FIX_STAMPS)/source.done: $(FIX_STAMPS)/source
 # synthesis of the patched RTL, as make synth does for the frozen RTL
 $(FIX_SYNTH_NETLIST): $(FIX_STAMPS)/synth.done
 
-$(FIX_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(FIX_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(call sdc_files,$(SYNTH_SDC)) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
 $(FIX_STAMPS)/synth.done: $(FIX_STAMPS)/synth
@@ -66,7 +66,7 @@ $(2)/patch/edits.tcl: $(2)/patch/inputs.sha256
 	  --top $(DESIGN) --ignore-ports $(FIX_IGNORE_PORTS) --tcl $$@.new --report $$(@D)/patch.rpt
 	@mv $$@.new $$@
 
-$$(eval $$(call folder_hash,$(2)/final,flow/fix.tcl $(FLOW_SCRIPTS) $(3)/$(DESIGN).odb $(2)/patch/edits.tcl $(FUNC_SDC), \
+$$(eval $$(call folder_hash,$(2)/final,flow/fix.tcl $(FLOW_SCRIPTS) $(3)/$(DESIGN).odb $(2)/patch/edits.tcl $(FUNC_SDC_FILES), \
   $(filter-out FLOW_THREADS,$(COMMON_VARS)) LIBS_FF EXTRACTION_RULES PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER FUNC_SDC \
   ROUTE_HOLD_ARGS $(filter-out ROUTE_THREADS,$(filter ROUTE_% FIX_%,$(.VARIABLES))),inputs))
 $(2)/final/$(DESIGN).def: $(2)/final/inputs.sha256

@@ -60,6 +60,12 @@ endef
 
 FLOW_SCRIPTS = flow/common.tcl
 
+# An SDC with every file that it sources, at any depth, so that a stage reruns when any of them
+# changes (func_1100.sdc and func_eco.sdc source func.sdc, which sources the sign-off's helper)
+sdc_tree = $(foreach file,$(1),$(file) $(call sdc_tree,$(shell sed -n -E 's/^[[:space:]]*source[[:space:]]+([^[:space:];]+).*/\1/p' $(file))))
+sdc_files = $(sort $(call sdc_tree,$(1)))
+FUNC_SDC_FILES = $(call sdc_files,$(FUNC_SDC))
+
 $(eval $(call stage_hash,floorplan,flow/floorplan.tcl $(FLOW_SCRIPTS) $(SYNTH_NETLIST), \
   $(COMMON_VARS) $(filter FP_%,$(.VARIABLES))))
 $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/inputs.sha256
@@ -98,22 +104,22 @@ $(BUILD)/final/spares_kept.txt: $(BUILD)/final/$(DESIGN).def $(BUILD)/spares/$(D
 endif
 
 $(eval $(call stage_hash,place,flow/place.tcl $(FLOW_SCRIPTS) $(BUILD)/$(or $(PLACE_START_STAGE),scan)/$(DESIGN).def \
-  $(FUNC_SDC), $(COMMON_VARS) FUNC_SDC $(filter PLACE_%,$(.VARIABLES))))
+  $(FUNC_SDC_FILES), $(COMMON_VARS) FUNC_SDC $(filter PLACE_%,$(.VARIABLES))))
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha256
 	$(call stage_run,place)
 
-$(eval $(call stage_hash,cts,flow/cts.tcl $(FLOW_SCRIPTS) $(BUILD)/place/$(DESIGN).def $(FUNC_SDC), \
+$(eval $(call stage_hash,cts,flow/cts.tcl $(FLOW_SCRIPTS) $(BUILD)/place/$(DESIGN).def $(FUNC_SDC_FILES), \
   $(COMMON_VARS) FUNC_SDC PLACE_DONT_USE SCAN_ENABLE CTS_ARGS $(filter CTS_%,$(.VARIABLES))))
 $(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha256
 	$(call stage_run,cts)
 
-$(eval $(call stage_hash,route,flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/$(DESIGN).def $(FUNC_SDC), \
+$(eval $(call stage_hash,route,flow/route.tcl $(FLOW_SCRIPTS) $(BUILD)/cts/$(DESIGN).def $(FUNC_SDC_FILES), \
   $(COMMON_VARS) LIBS_FF FUNC_SDC PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER CTS_SETUP_MARGIN CTS_MACRO_BUFFERS \
   ROUTE_HOLD_ARGS $(filter ROUTE_%,$(.VARIABLES))))
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha256
 	$(call stage_run,route)
 
-$(eval $(call stage_hash,repair,flow/repair.tcl $(FLOW_SCRIPTS) $(BUILD)/route/$(DESIGN).def $(FUNC_SDC), \
+$(eval $(call stage_hash,repair,flow/repair.tcl $(FLOW_SCRIPTS) $(BUILD)/route/$(DESIGN).def $(FUNC_SDC_FILES), \
   $(COMMON_VARS) LIBS_FF FUNC_SDC PLACE_DONT_USE SCAN_ENABLE EXTRACTION_RULES ROUTE_HOLD_ARGS \
   $(filter-out ROUTE_THREADS,$(filter ROUTE_% REPAIR_%,$(.VARIABLES)))))
 $(BUILD)/repair/$(DESIGN).def: $(BUILD)/repair/inputs.sha256
@@ -177,7 +183,7 @@ $(1)/$(4).sha256: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(4): inputs changed"; fi
 endef
 
-$(eval $(call folder_hash,$(ECO_FINAL),flow/eco.tcl $(FLOW_SCRIPTS) $(ECO_BASE) $(ECO_SDC) $(FUNC_SDC), \
+$(eval $(call folder_hash,$(ECO_FINAL),flow/eco.tcl $(FLOW_SCRIPTS) $(ECO_BASE) $(call sdc_files,$(ECO_SDC) $(FUNC_SDC)), \
   $(filter-out FLOW_THREADS,$(COMMON_VARS)) LIBS_FF EXTRACTION_RULES PLACE_DONT_USE SCAN_ENABLE CTS_WIRE_LAYER FP_CORE_MARGIN \
   $(filter-out ROUTE_THREADS,$(filter ROUTE_% ECO_%,$(.VARIABLES))),inputs))
 $(ECO_FINAL)/$(DESIGN).def: $(ECO_FINAL)/inputs.sha256

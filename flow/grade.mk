@@ -17,7 +17,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1100
 ifeq ($(GRADE),1100)
 $(GRADE_SYNTH_DIR)/dpe.v: $(GRADE_STAMPS)/synth.done
 
-$(GRADE_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(GRADE_SDC) $(SYNTH_SDC) tools/synth.tcl \
+$(GRADE_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(call sdc_files,$(GRADE_SDC)) tools/synth.tcl \
   tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 

@@ -51,7 +51,7 @@ $(METAL_BUILD_STAMPS)/synth $(METAL_BUILD_STAMPS)/synth.done: PLACE_DONT_USE += 
 
 $(METAL_SYNTH_NETLIST): $(METAL_BUILD_STAMPS)/synth.done
 
-$(METAL_BUILD_STAMPS)/synth: $(METAL_STAMPS)/source.done $(METAL_RTL_FILES) $(METAL_DONT_USE) $(METAL_SDC) $(SYNTH_SDC) \
+$(METAL_BUILD_STAMPS)/synth: $(METAL_STAMPS)/source.done $(METAL_RTL_FILES) $(METAL_DONT_USE) $(call sdc_files,$(METAL_SDC)) \
   tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
@@ -88,7 +88,7 @@ $(METAL_BUILD)/patch/edits.tcl: $(METAL_BUILD)/patch/inputs.sha256
 	@mv $@.new $@
 
 $(eval $(call folder_hash,$(METAL_FINAL),flow/fix.tcl flow/fix_metal.tcl $(FLOW_SCRIPTS) $(METAL_START)/$(DESIGN).odb \
-  $(METAL_BUILD)/patch/edits.tcl $(METAL_SDC), \
+  $(METAL_BUILD)/patch/edits.tcl $(call sdc_files,$(METAL_SDC)), \
   $(filter-out FLOW_THREADS,$(COMMON_VARS)) LIBS_FF EXTRACTION_RULES SCAN_ENABLE CTS_WIRE_LAYER FIX_THREADS \
   FIX_PLACE_NET_PINS ROUTE_PORT_HOLD_MARGIN ROUTE_LAYER_ADJUSTMENTS $(filter METAL_%,$(.VARIABLES)),inputs))
 $(METAL_FINAL)/$(DESIGN).def: $(METAL_FINAL)/inputs.sha256

@@ -36,11 +36,11 @@ $(VIEW_LAYOUT) &: $(VIEW_FINAL)/$(DESIGN).def flow/views.tcl
 	  || { tail -n 20 $(VIEW_DIR)/layout.log; exit 1; }
 
 # Each mode's constraints in a session of its own
-$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_FUNC_SDC) flow/views.tcl
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(VIEW_DIR)/$(DESIGN).spef $(call sdc_files,$(VIEW_FUNC_SDC)) flow/views.tcl
 	@VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEW_DIR) VIEW_STEP=sdc VIEW_MODE=func VIEW_MODE_SDC=$(VIEW_FUNC_SDC) $(PNR) flow/views.tcl > $(VIEW_DIR)/sdc_func.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/sdc_func.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_SHIFT_SDC) flow/views.tcl
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN).spef $(call sdc_files,$(VIEW_SHIFT_SDC)) flow/views.tcl
 	@VIEW_FINAL=$(VIEW_FINAL) VIEW_DIR=$(VIEW_DIR) VIEW_STEP=sdc VIEW_MODE=shift VIEW_MODE_SDC=$(VIEW_SHIFT_SDC) $(PNR) flow/views.tcl > $(VIEW_DIR)/sdc_shift.log 2>&1 \
 	  || { tail -n 20 $(VIEW_DIR)/sdc_shift.log; exit 1; }
 
@@ -48,7 +48,7 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_SHIFT_SDC) fl
 $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DIR)/$(DESIGN).spef
 	cp $< $@
 
-$(VIEW_DIR)/no_driving_cell.sdc: $(VIEW_FUNC_SDC) $(VIEW_FINAL)/$(DESIGN).def
+$(VIEW_DIR)/no_driving_cell.sdc: $(call sdc_files,$(VIEW_FUNC_SDC)) $(VIEW_FINAL)/$(DESIGN).def
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

@@ -40,7 +40,7 @@ $(CHECK_SPEF): $(FINAL_DEF) scripts/extract.tcl scripts/check_common.tcl
 	@mv $@.new $@
 
 define clock_report
-$(CHECKS)/clock_$(1)_$(2).tsv: $(FINAL_DEF) $(CHECK_SPEF) $(call mode_sdc,$(1)) scripts/clock_tree.tcl scripts/check_common.tcl
+$(CHECKS)/clock_$(1)_$(2).tsv: $(FINAL_DEF) $(CHECK_SPEF) $(call sdc_files,$(call mode_sdc,$(1))) scripts/clock_tree.tcl scripts/check_common.tcl
 	@mkdir -p $$(@D)
 	@echo "clock-check: $(1) $(2), log in $(CHECKS)/clock_$(1)_$(2).log"
 	@env CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIBS="$(LIBS_$(2))" CHECK_SDC=$(call mode_sdc,$(1)) \
