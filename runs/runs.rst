@@ -404,3 +404,13 @@ this folder.
      - \-
      - 60 spares used (52 gates, 8 flops renamed as their registers), no cell added, removed or moved
      - \-
+   * - ``s3`` the seven layouts from a clean clone
+     - clean clone of 509979c with 2ce6087's change
+     - all seven final DEFs, each byte for byte as on record; no sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
