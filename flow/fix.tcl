@@ -109,6 +109,7 @@ if {$metal} {
   extract_and_read $folder/patch.spef
   report_stage_timing $folder/timing_patch.rpt
 
+  metal_slew $folder $::env(FIX_METAL_SLEW_ROUNDS)
   set checked [metal_hold $folder $wires_before $::env(FIX_METAL_HOLD_MARGIN) $::env(FIX_METAL_HOLD_ROUNDS)]
   if {[base_layers] ne $base_cells} {
     error "fix: a cell was added, removed, moved or resized"

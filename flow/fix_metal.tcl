@@ -596,6 +596,76 @@ proc clear_and_route {names drc_report} {
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 }
 
+# Slew: a net that the patch loaded past its slew limit keeps its own loads, and the spare pins
+# that the patch put on it move behind the free spare buffer nearest to its driver, which then
+# drives the long wire out to them. Those nets are routed again, in rounds.
+proc metal_slew {folder rounds} {
+  set block [ord::get_db_block]
+  set buffer_master [lindex [lsort [lsearch -all -inline -glob [dict keys $::metal_free] BUFx4_*]] 0]
+  set report [open $folder/slew.rpt w]
+  puts $report "Slew limits on the nets that the ECO rewired"
+  for {set round 1} {1} {incr round} {
+    extract_and_read $folder/slew_$round.spef
+    set patched [lsort -unique [concat $::fix_touched_nets $::metal_touched]]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set over [dict create]
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name slack]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+      if {$net ne "NULL" && [lsearch -exact $patched [$net getName]] >= 0} {
+        dict lappend over [$net getName] [list $pin_name $slack]
+      }
+    }
+    puts $report "round $round: [dict size $over] rewired nets over their slew limit"
+    dict for {name pins} $over {
+      puts $report [format "  %-40s %d pins, worst %s ps" $name [llength $pins] [lindex [lsort -real -index 1 $pins] 0 1]]
+    }
+    if {![dict size $over]} {
+      break
+    }
+    if {$round > $rounds} {
+      close $report
+      error "fix: [dict size $over] rewired nets still over their slew limit after $rounds rounds"
+    }
+
+    global_route -start_incremental
+    set first [llength $::metal_touched]
+    foreach name [lsort [dict keys $over]] {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        close $report
+        error "fix: $name is over its slew limit and has no driving cell"
+      }
+      set spare_pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp $::metal_pattern [[$iterm getInst] getName]]} {
+          lappend spare_pins $iterm
+        }
+      }
+      if {![llength $spare_pins] || $buffer_master eq ""} {
+        close $report
+        error "fix: $name is over its slew limit with no spare load or spare buffer to move them behind"
+      }
+      lassign [take_spare $buffer_master [center_of [$driver getInst]]] spare away
+      set buffer [$block findInst $spare]
+      set far [odb::dbNet_create $block ${spare}_slew]
+      move_pin [$buffer findITerm A] $net
+      move_pin [$buffer findITerm Y] $far
+      foreach iterm $spare_pins {
+        move_pin $iterm $far
+      }
+      lappend ::metal_used [list slew $spare $buffer_master [group_of $spare] [microns $away] repeater]
+      puts $report [format "  %s: %s (group %s, %.1f um from the driver) drives %d spare pins" $name $spare \
+        [group_of $spare] [microns $away] [llength $spare_pins]]
+    }
+    clear_and_route [lrange $::metal_touched $first end] $folder/drc_slew_$round.rpt
+  }
+  close $report
+}
+
 # Hold: a miss among the endpoints behind the changed and moved nets gets a spare delay cell of
 # the nearest group spliced in before the endpoint, and those nets are routed again, in rounds
 proc metal_hold {folder wires_before margin rounds} {

@@ -71,6 +71,8 @@ METAL_HOLD_MARGIN = 8
 METAL_HOLD_ROUNDS = 3
 METAL_HB1_PS = 8
 METAL_HB2_PS = 16
+# A rewired net over its slew limit puts the patch's far loads behind a spare buffer, in rounds
+METAL_SLEW_ROUNDS = 2
 
 .PHONY: final-1100-metal picture-1100-metal equiv-1100-metal own-checks-1100-metal views-1100-metal
 
@@ -96,7 +98,7 @@ $(METAL_FINAL)/$(DESIGN).def: $(METAL_FINAL)/inputs.sha256
 	@start=$$(date +%s); status=0; \
 	env FIX_START=$(METAL_START)/$(DESIGN).odb FIX_FINAL=$(@D) FIX_EDITS=$(METAL_BUILD)/patch/edits.tcl FIX_METAL=1 \
 	  FUNC_SDC=$(METAL_SDC) FIX_METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) FIX_METAL_HOLD_ROUNDS=$(METAL_HOLD_ROUNDS) \
-	  FIX_METAL_HB1_PS=$(METAL_HB1_PS) FIX_METAL_HB2_PS=$(METAL_HB2_PS) \
+	  FIX_METAL_HB1_PS=$(METAL_HB1_PS) FIX_METAL_HB2_PS=$(METAL_HB2_PS) FIX_METAL_SLEW_ROUNDS=$(METAL_SLEW_ROUNDS) \
 	  $(PNR) flow/fix.tcl > $(@D)/fix.log 2>&1 || status=$$?; \
 	echo "metal: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(@D)/fix.log; \
 	exit $$status
