@@ -162,3 +162,7 @@ no whole sign-off of the revision has run its bench yet. The stage rebuilt the s
 DEF and netlist in another folder, and release 1.1's two layouts rebuilt with their
 DEF MD5s unchanged. ``make views-1100-metal`` wrote the hand-off views. Not run: a
 whole sign-off and its bench.
+
+The slew of one rewired net was over its limit in the flow's own electrical
+report, and m1 did not read it. The first whole sign-off failed on it, and the
+engine then gained a slew round (see m2 and m3).
