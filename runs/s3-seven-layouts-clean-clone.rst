@@ -42,7 +42,9 @@ Every final DEF came out as the one on record:
 
 So the new spares stage, the placement script's choice of start stage, the
 explicit list of release 1.1's patches and the wider stage hashes left the five
-earlier layouts as they were.
+earlier layouts as they were. After 1865e27 added the slew round to the metal-only
+engine (run m2), the same clone rebuilt the metal layout with the new engine
+files to ``208232dd``, the DEF of m3, byte for byte as in the working build.
 
 Then one comment line was added at the end of ``constraints/func.sdc`` and ``make
 place-1100`` was run again. Before 2ce6087 the grade's stages hashed only
