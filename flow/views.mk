@@ -48,9 +48,11 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_DIR)/$(DESIGN).spef $(call sdc_files,$(V
 $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DIR)/$(DESIGN).spef
 	cp $< $@
 
-$(VIEW_DIR)/no_driving_cell.sdc: $(call sdc_files,$(VIEW_FUNC_SDC)) $(VIEW_FINAL)/$(DESIGN).def
+# The sourced SDC files are written in place, since func_eco.sdc and func_1100.sdc take their
+# drivers from func.sdc.
+$(VIEW_DIR)/no_driving_cell.sdc: $(call sdc_files,$(VIEW_FUNC_SDC)) flow/sdc_inline.py $(VIEW_FINAL)/$(DESIGN).def
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	$(PYTHON) flow/sdc_inline.py --drop set_driving_cell $(VIEW_FUNC_SDC) > $@
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/no_driving_cell.sdc flow/views.tcl
 	@echo "views: Liberty of $(VIEW_FINAL) at $*, log in $(VIEW_DIR)/timing_$*.log"
