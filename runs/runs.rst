@@ -414,3 +414,23 @@ this folder.
      - \-
      - \-
      - \-
+   * - ``m2`` whole sign-off of the metal-only ECO (``--record``)
+     - fixed RTL on ``dpe-1100-spare``, layout of ``m1``
+     - whole sign-off FAIL: electrical, 12 pins of one rewired net at 398 ps of slew against 320 ps
+     - +16.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 60 spares used
+     - 14,045 cells, 55.8% of free area
+   * - ``m3`` metal-only ECO with the slew round, and its record
+     - as ``m2``, engine of 1865e27
+     - whole sign-off PASS (30 checks, fault caught, frozen 0 changes, ``--record``); proof, own checks and mask list passed
+     - +17.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 61 spares used, no cell added, removed, moved or resized
+     - 14,045 cells, 55.8% of free area

@@ -33,6 +33,23 @@ dpe-1100,setup_slack_ns,0.02594
 dpe-1100,synth_cells,75003
 dpe-1100,timed_endpoints,78454
 dpe-1100,wire_length_um,927051
+dpe-1100-metal,bench_bunched_descriptors_per_cycle,1
+dpe-1100-metal,bench_cpl_to_desc_cycles,7
+dpe-1100-metal,bench_db_to_req_cycles,8
+dpe-1100-metal,bench_descriptors_per_cycle,1
+dpe-1100-metal,cell_area_um2,14045.5
+dpe-1100-metal,core_area_um2,63060.7
+dpe-1100-metal,die_area_um2,64172.9
+dpe-1100-metal,excepted_endpoints,4038
+dpe-1100-metal,exceptions,20
+dpe-1100-metal,hold_slack_ns,0.012028
+dpe-1100-metal,max_delays_ns,11.909
+dpe-1100-metal,period_ns,0.909
+dpe-1100-metal,power_mw,154.55
+dpe-1100-metal,setup_slack_ns,0.016997
+dpe-1100-metal,synth_cells,101112
+dpe-1100-metal,timed_endpoints,78486
+dpe-1100-metal,wire_length_um,943324
 dpe-1100-spare,bench_bunched_descriptors_per_cycle,1
 dpe-1100-spare,bench_cpl_to_desc_cycles,7
 dpe-1100-spare,bench_db_to_req_cycles,8
