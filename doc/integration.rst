@@ -10,7 +10,9 @@ and longer budgets on the completion and descriptor ports. Everything else is th
 same in both, pin for pin. Figures below come from runs r5 (base) and e3 (ECO),
 whose layouts the release runs r6 and e4 rebuilt, unless a row names another run.
 Release 1.1 changes both revisions' logic by a functional ECO (see Release 1.1),
-and release 1.2 adds a speed grade at 1.1 GHz (see Release 1.2: the 1.1 GHz grade).
+release 1.2 adds a speed grade at 1.1 GHz (see Release 1.2: the 1.1 GHz grade),
+and release 1.3 adds that grade with spare cells and a metal-only fix on it (see
+Release 1.3: spare cells and a metal-only fix).
 
 Release 1.1
 -----------
@@ -107,6 +109,116 @@ to one. The rows below other than 455 ns are that estimate, not runs.
 The 1.1 GHz grade delivers more descriptors a second than the 1.0 GHz grade up to
 about 530 ns. Beyond that the tags bound both grades to about 542 descriptors per
 read latency.
+
+Release 1.3: spare cells and a metal-only fix
+---------------------------------------------
+
+Release 1.3 adds two revisions of the 1.1 GHz grade. ``dpe-1100-spare`` is the
+grade laid out afresh with a fabric of spare cells in its base layers, so that a
+later fix can be made in the metal layers alone. ``dpe-1100-metal`` is such a fix,
+made on the routed ``dpe-1100-spare`` database: the invalidation walk no longer
+clears a window that a fill wrote after the walk read it (see Known weaknesses).
+Both keep the grade's outline, pin plan, port budgets, clocks and macros, so a top
+built on ``dpe-1100`` takes either without moving a wire. Their views are in
+``build/dpe_1100_spare/views/`` and ``build/dpe_1100_metal/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dpe-1100-spare``
+     - ``dpe-1100-metal``
+   * - Setup at SS / hold at FF, every mode
+     - +25.3 / +12.0 ps
+     - +17.0 / +12.0 ps
+   * - Power at 1.1 GHz, workload at TT
+     - 154.5 mW
+     - 154.5 mW
+   * - Static IR drop, worst rail (estimate)
+     - 2.53%
+     - 2.53%
+   * - ``clk`` latest insertion and skew at SS
+     - 412.9 ps, 41.4 ps
+     - 413.1 ps, 41.5 ps
+   * - SLVT share
+     - 7.8%
+     - 7.8%
+   * - Utilization of the free area
+     - 55.8% with the fabric, 54.7% without
+     - the same cells
+
+The figures come from runs s2 and m3 (sign-off) and the project's clock check on
+the same layouts.
+
+What the fabric offers a later fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric is 94 groups on a 20 um grid over the standard-cell area, and every row
+lies within 14.6 um of a group. Each group holds 24 cells, with their inputs tied
+to the group's ``TIELOx1`` and their outputs open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - In a group
+     - Vt
+   * - ``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4``
+     - 2, 1, 1, 1
+     - LVT
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2, 2, 2, 1
+     - LVT
+   * - ``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - LVT
+   * - ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` (hold delay)
+     - 1 each
+     - RVT
+   * - ``SDFHx1`` (state, with scan)
+     - 2
+     - RVT
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - RVT
+
+A fix of about 50 gates and 10 flops around one unit finds its cells nearby. The
+release 1.3 fix found its 52 gates and 8 flops at a mean of 2 to 23 um, by type,
+from the logic that each serves, and the farthest at 44 um. Spare flops that are not used have their clock and scan enable tied off
+and are on no chain. The layout keeps about +12 ps of hold at FF, so a reroute
+that moves a neighbour's hold by a few ps stays above the 5 ps margin, and delay
+cells in the groups mend larger losses.
+
+The metal-only fix and its mask list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix took 61 spares (52 gates, 8 flops and one buffer that drives two far
+loads), added, removed, moved or resized no cell and left the fill as it was. It
+rerouted 206 nets, with 3,710 um more wire on M2 to M7 (0.39% of the layout's).
+Each used flop is clocked from a leaf of the ``clk`` tree and stitched into a
+chain of ``clk``, so the 16 chains are whole and keep full scan, with
+lengths and output polarity changed on the chains that took a flop. The sign-off
+confirms that the base layers, pins, outline and ports are those of
+``dpe-1100-spare``. The layers that differ between the two GDS files are:
+
+.. code-block:: text
+
+   layer       gds      class  polygons    area um2   texts
+   M2 drawing  20/0     metal      1376     10.7367       0
+   V1 drawing  21/0     via        1352      0.4380       0
+   V2 drawing  25/0     via        2096      0.6791       0
+   M3 drawing  30/0     metal      1542     15.6363       0
+   V3 drawing  35/0     via        1436      0.6204       0
+   M4 drawing  40/0     metal      1085     30.4448       0
+   V4 drawing  45/0     via         931      0.5363       0
+   M5 drawing  50/0     metal       670     26.0580       0
+   V5 drawing  55/0     via         554      0.4255       0
+   M6 drawing  60/0     metal       655     74.0243       0
+   V6 drawing  65/0     via         788      0.8069       0
+   M7 drawing  70/0     metal       380     56.9940       0
+
+A top that has taped out with ``dpe-1100-spare`` therefore takes
+``dpe-1100-metal`` with new masks for these layers only.
 
 Outline and views
 -----------------
@@ -525,7 +637,8 @@ These are known and open. None of them breaks a check of the sign-off.
 * From release 1.1, a window fill that lands within three cycles of the
   invalidation walk's visit to its own word, on an entry whose old page was in the
   range, is cleared with it. The fill is never in the range, so only a translation
-  is lost, and its queue asks for the page again when it reaches it.
+  is lost, and its queue asks for the page again when it reaches it. This holds
+  for every revision but ``dpe-1100-metal``, which fixes it (see Release 1.3).
 * Control mutants 100 and 108 survive: 100 only delays another queue's pick by two
   cycles, which the interface does not bound, and 108 is equivalent (see the
   design review, R26).
@@ -552,6 +665,30 @@ These are known and open. None of them breaks a check of the sign-off.
   figure (scaled to 1.1 GHz for ``dpe-1100``).
 * The 1.1 GHz grade keeps one descriptor a cycle up to about 530 cycles (480 ns)
   of host read latency. At 500 ns the 36 tags bound it to about 0.97 a cycle.
+* ``walk_fill``, the directed test of the release 1.3 fix, times fills against
+  the walk's visit to one word (word 4, the even queue's pair of banks) in an
+  otherwise idle engine, and which offset is which walk cycle was found by
+  measurement, not from the interface. A fill in the cycle of the clear passes
+  with and without the fix, so that case is not shown to have happened.
+* In ``dpe-1100-spare`` the repair on the routed layout added 2,171 hold buffers
+  to reach +12 ps of hold at sign-off, since the hold target on the global routes
+  stayed at 8 ps. ``clk`` skew is 41.4 ps at SS, 3.6 ps under its target.
+* The fabric report and the check that every spare survives the flow find spares
+  by their names; only the scan checks work by structure. The number of groups
+  that the grid leaves is set by hand for this floorplan, and the spares stage
+  stops if the floorplan changes it.
+* In ``dpe-1100-metal`` the worst setup path is an old one, ``fill_queue[1]`` to
+  the clock-gate enable of ``u_sched.word[12]``, which lost about 61 ps to the
+  loads and wires of the fix's compares. Setup is checked and not repaired in a
+  metal-only change. The router also moved the root wire of ``clk``, so hold was
+  checked at every ``clk`` endpoint (none under 8 ps), and the tree was not
+  balanced again.
+* The metal-only engine builds a patch where the change begins by trying
+  candidates in turn, and rests on its proofs and the equivalence check. Its mask
+  step handles two-input AND and OR terms only, so another fix may fall back to
+  copying cones, which the fabric can't hold. Constants from tie cells and delay
+  cells for hold were not needed by this fix; delay-cell insertion was tried only
+  at an artificial target on an earlier build of the spare layout.
 * In the 1.1 GHz grade the input ports have the least setup margin (+25.9 ps at
   the doorbell). The budget's reference is taken with the late derate and the
   port register's clock with the early one, which costs about 10% of the insertion
