@@ -1002,6 +1002,17 @@ def prove_equal(routed, new, cells, routed_net, new_net, overrides=None):
     sys.exit(f"fix_patch: the solver gave no answer ({result.stdout.strip()[:80]} {result.stderr.strip()[:80]})")
 
 
+def add_cells(netlist, cells, new_cells):
+    """New cells joined to a working netlist, as drivers and loads of their nets."""
+    for name, master, connections in new_cells:
+        netlist.instances[name] = (master, dict(connections))
+        for cell_pin, cell_net in connections.items():
+            if cell_pin in cells[master].outputs:
+                netlist.driver[cell_net] = (name, cell_pin)
+            else:
+                netlist.loads[cell_net].append((name, cell_pin))
+
+
 def endpoint_net(netlist, end):
     place, net = end
     if place is None:
@@ -1571,13 +1582,8 @@ def build_patch(args, copies):
                     routed_values[output] = values[0] ^ flip
                     routed_check[output] = values[1] ^ flip
                     replacements[inverted] = output
+                add_cells(work, cells, added[first_added:])
                 for name, master, connections in added[first_added:]:
-                    work.instances[name] = (master, dict(connections))
-                    for cell_pin, cell_net in connections.items():
-                        if cell_pin in cells[master].outputs:
-                            work.driver[cell_net] = (name, cell_pin)
-                        else:
-                            work.loads[cell_net].append((name, cell_pin))
                     near[name] = switched[0][0]
                 moved = []
                 for load, pin, twin, inverted in switched:
@@ -1657,13 +1663,7 @@ def build_patch(args, copies):
         else:
             copied[key] = build(net)
             rewired.append((instance, pin, old_net, copied[key]))
-        for name, master, connections in added[first_added:]:
-            work.instances[name] = (master, dict(connections))
-            for cell_pin, cell_net in connections.items():
-                if cell_pin in cells[master].outputs:
-                    work.driver[cell_net] = (name, cell_pin)
-                else:
-                    work.loads[cell_net].append((name, cell_pin))
+        add_cells(work, cells, added[first_added:])
         for name, master, connections in added[first_added:]:
             near[name] = instance
         for load_instance, load_pin, old, replacement in rewired[first_rewired:]:
