@@ -543,8 +543,9 @@ of seven revisions against the machine.
      - One run: the layouts first, the sign-offs two at a time at 4 threads with
        nothing beside a pair, the own checks beside the last. It is started at
        the beginning of a session with nothing else on the machine.
-     - The release run's record, with its wall time and memory peak
-     - Open until that run
+     - The release run's record, with its wall time and memory peak (run m4:
+       SIGNOFF PASS on all seven in 5 h 13 min, peak 41.7 GiB)
+     - Fixed
 
 Findings without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -148,7 +148,8 @@ built on ``dpe-1100`` takes either without moving a wire. Their views are in
      - the same cells
 
 The figures come from runs s2 and m3 (sign-off) and the project's clock check on
-the same layouts.
+the same layouts. The release run m4 rebuilt both layouts byte for byte from a
+clean checkout and gave the same figures with the release bars.
 
 What the fabric offers a later fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -434,3 +434,73 @@ this folder.
      - 0 (sign-off routing check)
      - 61 spares used, no cell added, removed, moved or resized
      - 14,045 cells, 55.8% of free area
+   * - ``m4`` release 1.3, base
+     - clean checkout of b245227, ``make signoff`` with the release bars
+     - whole sign-off with the release bars PASS (30 checks, 20 faults caught, record 19 of 19 compared); own checks passed
+     - +50.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,346 standard cells
+     - 13,616 cells, 54.0% of free area
+   * - ``m4`` release 1.3, I/O ECO
+     - clean checkout of b245227, as the ``m4`` base row
+     - whole sign-off with the release bars PASS (30 checks, record 19 of 19 compared); own checks passed
+     - +41.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances changed; 196 pins moved
+     - 13,616 cells, 54.0% of free area
+   * - ``m4`` release 1.3, ``dpe-fix``
+     - clean checkout of b245227, as the ``m4`` base row
+     - whole sign-off with the release bars PASS (31 checks, 2 faults caught, record 19 of 19 compared); proof and own checks passed
+     - +49.9 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
+   * - ``m4`` release 1.3, ``dpe-eco-fix``
+     - clean checkout of b245227, as the ``m4`` base row
+     - whole sign-off with the release bars PASS (30 checks, record 19 of 19 compared); proof and own checks passed
+     - +41.5 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 54 added, 19 removed; 91,381 standard cells
+     - 13,619 cells, 54.1% of free area
+   * - ``m4`` release 1.3, ``dpe-1100``
+     - clean checkout of b245227, as the ``m4`` base row
+     - whole sign-off with the release bars PASS (30 checks, 2 faults caught, record 19 of 19 compared); proof and own checks passed
+     - +25.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 91,640 standard cells, 8.9% SLVT
+     - 13,655 cells, 54.2% of free area
+   * - ``m4`` release 1.3, ``dpe-1100-spare``
+     - clean checkout of b245227, as the ``m4`` base row
+     - whole sign-off with the release bars PASS (30 checks, 2 faults caught, record 19 of 19 compared); proof, fabric report and own checks passed
+     - +25.3 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 96,461 placed, 7.8% SLVT
+     - 14,045 cells, 55.8% of free area (54.7% without the fabric)
+   * - ``m4`` release 1.3, ``dpe-1100-metal``
+     - clean checkout of b245227, as the ``m4`` base row
+     - whole sign-off with the release bars PASS (31 checks, fault caught, frozen 4 of 4, record 19 of 19 compared); proof, own checks and mask list passed
+     - +17.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 61 spares used, no cell added, removed, moved or resized
+     - 14,045 cells, 55.8% of free area
