@@ -116,5 +116,8 @@ revision named M2 to M7 and V1 to V6 with no base layer.
 make exited 0 after 5 h 13 min 30 s (``signoff: every revision in 313 min``),
 against the 5 h 30 min planned. The pairs of sign-offs took 66 to 76 minutes each,
 and the metal revision's took 61 minutes at ``-j 6`` beside the own checks.
-Nothing failed and nothing was skipped. The landing checks were not run during
+Nothing failed. The command found antenna, rebuilt and levels not applicable on
+every revision (the kit has no antenna rules, no rebuilt view is listed, no macro
+is a hardened block), frozen on the three revisions that freeze nothing, and
+faults on the two I/O ECO revisions, which list none. The landing checks were not run during
 this run, so that nothing shared the machine with it.
