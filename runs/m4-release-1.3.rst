@@ -119,5 +119,5 @@ and the metal revision's took 61 minutes at ``-j 6`` beside the own checks.
 Nothing failed. The command found antenna, rebuilt and levels not applicable on
 every revision (the kit has no antenna rules, no rebuilt view is listed, no macro
 is a hardened block), frozen on the three revisions that freeze nothing, and
-faults on the two I/O ECO revisions, which list none. The landing checks were not run during
-this run, so that nothing shared the machine with it.
+faults on the two I/O ECO revisions, which list none. The landing checks were not
+run during this run, so that nothing shared the machine with it.
