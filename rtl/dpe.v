@@ -630,6 +630,8 @@ module dpe #(
     .window_clear_address  (window_clear_address),
     .fill_valid            (fill_valid),
     .fill_bank             (fill_queue[0]),
+    .fill_slot             (fill_slot),
+    .fill_word             (fill_queue[8:1]),
     .inv_qstale_valid0     (inv_qstale_valid0),
     .inv_qstale_queue0     (inv_qstale_queue0),
     .inv_qstale_valid1     (inv_qstale_valid1),

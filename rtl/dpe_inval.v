@@ -63,6 +63,8 @@ module dpe_inval (
   output reg [7:0]   window_clear_address,
   input              fill_valid,
   input              fill_bank,
+  input              fill_slot,
+  input      [7:0]   fill_word,
 
   // queue effects
   output reg         inv_qstale_valid0,
@@ -221,9 +223,15 @@ module dpe_inval (
     end
   end
 
+  // Window fills go on during the walk and win their bank, so a clear that meets a fill in the
+  // same pair of banks may be lost. The walk then goes back and reads that address again.
+  wire clear_lost = fill_valid & (fill_bank ? (walk_clear[2] | walk_clear[3]) : (walk_clear[0] | walk_clear[1]));
+
   always @(posedge clk) begin
     if (state == SETTLE)
       walk_address <= 9'd0;
+    else if (clear_lost)
+      walk_address <= {1'b0, window_clear_address};
     else if (walk_issue)
       walk_address <= walk_address + 9'd1;
     address1   <= walk_address[7:0];
@@ -264,8 +272,19 @@ module dpe_inval (
   wire      fill_here  = fill_valid & (fill_bank == purge_bank);
   wire      purge_clear = (state == PROGRAM) & purge_left & ~fill_here;
 
-  assign window_clear = walk_clear | {purge_clear & purge_bank, purge_clear & purge_bank,
-                                      purge_clear & ~purge_bank, purge_clear & ~purge_bank};
+  // A fill of the walked word in the two cycles after its read is newer than the data that the
+  // compare saw, so the clear of that one bank is dropped. The other slot is still cleared.
+  wire [3:0] fill_banks = fill_valid ? 4'b0001 << {fill_bank, fill_slot} : 4'b0000;
+  reg  [3:0] fill_seen;
+  reg  [3:0] fill_guard;
+
+  always @(posedge clk) begin
+    fill_seen  <= (valid1 & (fill_word == address1)) ? fill_banks : 4'b0000;
+    fill_guard <= valid2 ? fill_seen | ((fill_word == address2) ? fill_banks : 4'b0000) : 4'b0000;
+  end
+
+  assign window_clear = (walk_clear & ~fill_guard) | {purge_clear & purge_bank, purge_clear & purge_bank,
+                                                      purge_clear & ~purge_bank, purge_clear & ~purge_bank};
 
   // walk writes and their effects, all from registers
   always @(posedge clk) begin

@@ -173,6 +173,9 @@ module dpe_req_arb (
       np_out <= np_in;
     if (~np_load & np_push)
       np_skid <= np_in;
+    // Kind and tag read 0 from reset on; the address and count keep no reset.
+    if (rst)
+      np_out[74:68] <= 7'd0;
   end
 
   assign req_valid = np_out_valid;
@@ -210,6 +213,8 @@ module dpe_req_arb (
       p_out <= completion_itag;
     if (~p_load & completion_push)
       p_skid <= completion_itag;
+    if (rst)
+      p_out <= 5'd0;
   end
 
   assign invc_valid = p_out_valid;
@@ -249,9 +254,8 @@ module dpe_req_arb (
         end else if (purge & ~cache[k] & (queue[k] == purge_queue) & (state[k] == OUT)) begin
           drop[k] <= 1'b1;
         end else if (compare & (state[k] == OUT)) begin
-          // Every window request in flight is asked again, and window requests wait while the
-          // invalidation holds, so no window fill can meet the walk.
-          if (~cache[k] | (((iova[k] ^ compare_page) & ~compare_mask) == 52'd0))
+          // Only a request whose page lies in the range is asked again.
+          if (((iova[k] ^ compare_page) & ~compare_mask) == 52'd0)
             retry[k] <= 1'b1;
         end
       end
