@@ -283,6 +283,7 @@ module dpe #(
   wire         tag_alloc;
   wire [51:0]  tag_page;
   wire         stg_free_valid;
+  wire [6:0]   stg_used;
   wire [5:0]   stg_free_block;
   wire         stg_alloc;
   wire [8:0]   stg_alloc_queue;
@@ -352,6 +353,7 @@ module dpe #(
     .tag_alloc             (tag_alloc),
     .tag_page              (tag_page),
     .stg_free_valid        (stg_free_valid),
+    .stg_used              (stg_used),
     .stg_alloc             (stg_alloc),
     .stg_alloc_queue       (stg_alloc_queue),
     .stg_alloc_index       (stg_alloc_index),
@@ -577,6 +579,8 @@ module dpe #(
   wire [8:0]   inv_qcheck_queue1;
   wire         inv_qcheck_hit0;
   wire         inv_qcheck_hit1;
+  wire         inv_qstop_hit0;
+  wire         inv_qstop_hit1;
   wire         inv_cache_walk;
   wire         inv_cache_done;
 
@@ -613,6 +617,8 @@ module dpe #(
     .inv_qcheck_queue1     (inv_qcheck_queue1),
     .inv_qcheck_hit0       (inv_qcheck_hit0),
     .inv_qcheck_hit1       (inv_qcheck_hit1),
+    .inv_qstop_hit0        (inv_qstop_hit0),
+    .inv_qstop_hit1        (inv_qstop_hit1),
     .tracker_query_address (tracker_query_address),
     .tracker_hit0          (tracker_hit0),
     .tracker_hit1          (tracker_hit1),
@@ -746,6 +752,7 @@ module dpe #(
     .test_enable       (test_enable),
     .stg_free_valid    (stg_free_valid),
     .stg_free_block    (stg_free_block),
+    .stg_used          (stg_used),
     .stg_alloc         (stg_alloc),
     .stg_alloc_queue   (stg_alloc_queue),
     .stg_alloc_index   (stg_alloc_index),
@@ -762,6 +769,7 @@ module dpe #(
     .err_queue         (err_queue),
     .err_ready         (err_ready),
     .inv_hold          (hold),
+    .inv_exclusive     (exclusive),
     .inv_drained       (inv_drained),
     .inv_cmp           (inv_cmp),
     .inv_page          (inv_page),
@@ -771,6 +779,8 @@ module dpe #(
     .inv_qcheck_queue1 (inv_qcheck_queue1),
     .inv_qcheck_hit0   (inv_qcheck_hit0),
     .inv_qcheck_hit1   (inv_qcheck_hit1),
+    .inv_qstop_hit0    (inv_qstop_hit0),
+    .inv_qstop_hit1    (inv_qstop_hit1),
     .inv_qstale_valid0 (inv_qstale_valid0),
     .inv_qstale_queue0 (inv_qstale_queue0),
     .inv_qstale_valid1 (inv_qstale_valid1),

@@ -1,8 +1,9 @@
-// Invalidation engine: a 32-entry queue of Invalidate Requests handled one at a time, and ring
+// Invalidation engine: a 33-entry queue of Invalidate Requests handled one at a time, and ring
 // programming, which purges one queue and writes its new context. Both first hold the picker and
 // the staging reads until fetch, the context engine and the output path have drained. An
 // invalidation then compares its range with every read, staged block and translation request,
-// walks all contexts and windows while the cache is walked, flushes and completes.
+// walks all contexts and windows while the cache is walked, flushes and completes. A queue
+// stopped on an error is neither rewound nor set pending by the walk.
 module dpe_inval (
   input              clk,
   input              rst,
@@ -46,6 +47,8 @@ module dpe_inval (
   output     [8:0]   inv_qcheck_queue1,
   input              inv_qcheck_hit0,
   input              inv_qcheck_hit1,
+  input              inv_qstop_hit0,
+  input              inv_qstop_hit1,
   output     [7:0]   tracker_query_address,
   input              tracker_hit0,
   input              tracker_hit1,
@@ -107,19 +110,24 @@ module dpe_inval (
 
   localparam FETCH_LSB = 76;
   localparam CONS_LSB  = 92;
+  localparam ERROR_BIT = 109;
 
   reg [3:0] state;
   reg       programming;
 
-  // request queue
-  reg  [4:0] write_pointer;
-  reg  [4:0] read_pointer;
-  wire [57:0] entry_data [0:31];
+  // Request queue. An entry is freed when its invalidation starts, and a host that keeps to the
+  // 32 ITags can have all of them waiting behind a programming. The 33rd entry keeps ats_ready,
+  // which Translation Completions need too, high through that.
+  localparam QUEUE_LAST = 6'd32;
+
+  reg  [5:0] write_pointer;
+  reg  [5:0] read_pointer;
+  wire [57:0] entry_data [0:32];
   wire [57:0] push_data = {invalidate_size, invalidate_itag, invalidate_page};
 
   genvar e;
   generate
-    for (e = 0; e < 32; e = e + 1) begin : entry
+    for (e = 0; e <= 32; e = e + 1) begin : entry
       reg  [57:0] data;
       wire        entry_clock;
 
@@ -148,17 +156,17 @@ module dpe_inval (
 
   always @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
+      write_pointer <= 6'd0;
+      read_pointer  <= 6'd0;
       queued        <= 6'd0;
       queue_room    <= 1'b0;
     end else begin
       if (invalidate_push)
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= (write_pointer == QUEUE_LAST) ? 6'd0 : write_pointer + 6'd1;
       if (pop)
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= (read_pointer == QUEUE_LAST) ? 6'd0 : read_pointer + 6'd1;
       queued     <= queued_next;
-      queue_room <= (queued_next < 6'd31) | ((queued_next == 6'd31) & ~invalidate_accept);
+      queue_room <= (queued_next < QUEUE_LAST) | ((queued_next == QUEUE_LAST) & ~invalidate_accept);
     end
   end
 
@@ -200,6 +208,7 @@ module dpe_inval (
   reg        valid2;
   reg  [7:0] address2;
   reg  [1:0] queue_hit2;
+  reg  [1:0] stop_hit2;
   reg  [3:0] walk_clear;
   wire       writing3 = (|context_write) | (|walk_clear);
   // A fill accepted just before the compare may still be landing, so a read waits for it.
@@ -237,6 +246,7 @@ module dpe_inval (
     address1   <= walk_address[7:0];
     address2   <= address1;
     queue_hit2 <= {inv_qcheck_hit1 | tracker_hit1, inv_qcheck_hit0 | tracker_hit0};
+    stop_hit2  <= {inv_qstop_hit1, inv_qstop_hit0};
   end
 
   // window match: the ring page number plus the ring base page gives the IOVA page
@@ -255,6 +265,10 @@ module dpe_inval (
 
   wire [1:0] affected2 = {window_match[2] | window_match[3] | queue_hit2[1],
                           window_match[0] | window_match[1] | queue_hit2[0]};
+
+  // an errored context, or an errored block in staging whose stop is not written yet
+  wire [1:0] stopped2 = {context_data1[ERROR_BIT] | stop_hit2[1], context_data0[ERROR_BIT] | stop_hit2[0]};
+  wire [1:0] rewind2  = affected2 & ~stopped2;
 
   // rewind: fetch index back to the consumed index
   reg [127:0] rewound0;
@@ -305,12 +319,12 @@ module dpe_inval (
       pending_pair      <= 2'b00;
       pending_clear     <= 1'b1;
     end else begin
-      context_write     <= valid2 ? affected2 : 2'b00;
+      context_write     <= valid2 ? rewind2 : 2'b00;
       walk_clear        <= valid2 ? window_match : 4'b0000;
       inv_qstale_purge  <= 1'b0;
       inv_qstale_valid0 <= valid2 & affected2[0];
       inv_qstale_valid1 <= valid2 & affected2[1];
-      pending_pair      <= valid2 ? affected2 : 2'b00;
+      pending_pair      <= valid2 ? rewind2 : 2'b00;
       pending_clear     <= 1'b0;
     end
   end

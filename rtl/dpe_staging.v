@@ -3,8 +3,9 @@
 // 64-entry block table, used as a ring in allocation order, records what each block holds. The read
 // side delivers the head block beat by beat into a queue of three four-descriptor rows, from the banks
 // or straight from the port register when the arriving beat is the next one of the head block.
-// Stale blocks are freed without output, and a started block is always delivered whole. An errored
-// block is freed and reported, and the later blocks of its queue are made stale at the same time.
+// Stale blocks are freed without output, and a started block is always delivered whole. An error
+// beat is reported to the context at once, which stops its queue, and the errored block is freed
+// once reported, making the later blocks of its queue stale.
 module dpe_staging (
   input          clk,
   input          rst,
@@ -12,6 +13,7 @@ module dpe_staging (
 
   output reg     stg_free_valid,
   output [5:0]   stg_free_block,
+  output [6:0]   stg_used,
   input          stg_alloc,
   input  [8:0]   stg_alloc_queue,
   input  [15:0]  stg_alloc_index,
@@ -31,6 +33,7 @@ module dpe_staging (
   input          err_ready,
 
   input          inv_hold,
+  input          inv_exclusive,
   output reg     inv_drained,
   input          inv_cmp,
   input  [51:0]  inv_page,
@@ -40,6 +43,8 @@ module dpe_staging (
   input  [8:0]   inv_qcheck_queue1,
   output reg     inv_qcheck_hit0,
   output reg     inv_qcheck_hit1,
+  output reg     inv_qstop_hit0,
+  output reg     inv_qstop_hit1,
   input          inv_qstale_valid0,
   input  [8:0]   inv_qstale_queue0,
   input          inv_qstale_valid1,
@@ -69,6 +74,7 @@ module dpe_staging (
   reg  [63:0]      block_done;
   reg  [63:0]      block_match;
   reg  [63:0]      block_purged;
+  reg  [63:0]      block_report;
   reg  [64*9-1:0]  block_queue;
   reg  [64*16-1:0] block_end;
   reg  [64*4-1:0]  block_size;
@@ -107,6 +113,8 @@ module dpe_staging (
   wire [63:0]  purge_hit;
   wire [63:0]  check_hit0;
   wire [63:0]  check_hit1;
+  wire [63:0]  stop_hit0;
+  wire [63:0]  stop_hit1;
 
   // head block
   wire         head_valid = block_valid[head];
@@ -114,6 +122,7 @@ module dpe_staging (
   wire         head_error = block_error[head];
   wire         head_done = block_done[head];
   wire         head_purged = block_purged[head];
+  wire         head_report = block_report[head];
   wire [8:0]   head_queue = block_queue[9*head +: 9];
   wire [15:0]  head_end = block_end[16*head +: 16];
   wire [3:0]   head_size_total = block_size[4*head +: 4];
@@ -132,14 +141,19 @@ module dpe_staging (
   wire bypass = beat_valid & ~beat_error & (beat_block == head) & (beat_number == head_beat) & head_open & row_room & ~read_pending;
   wire read_issue = ~beat_valid & head_open & head_beat_ready & row_room;
   wire push_beat = bypass | read_issue;
-  wire discard = head_valid & head_done & ~err_valid & (head_error | (head_stale & ~head_started));
-  wire error_stop = discard & head_error & ~head_purged;
+  // An errored block stays in the table until its stop has been taken, and through the walk of
+  // an invalidation, so that the walk sees its queue as stopped.
+  wire discard_error = head_error & ~head_report & ~err_valid & ~inv_exclusive;
+  wire discard_stale = ~head_error & head_stale & ~head_started;
+  wire discard = head_valid & head_done & (discard_error | discard_stale);
+  wire error_drop = discard & head_error & ~head_purged;
   wire free = (push_beat & head_final) | discard;
   wire allocate = stg_alloc & stg_free_valid;
 
   wire [6:0] occupancy_next = occupancy + {6'd0, allocate} - {6'd0, free};
 
   assign stg_free_block = tail;
+  assign stg_used = occupancy;
 
   // allocation and read order
   always @(posedge clk) begin
@@ -166,19 +180,40 @@ module dpe_staging (
     end
   end
 
-  // errored blocks
+  // Error reports, lowest table entry first. They wait through a walk or a purge, so that a
+  // purged block's report is dropped and the walk finds the rest in the table.
+  reg  [63:0] report_below;
+  integer     step;
+
+  always @(*) begin
+    report_below = {block_report[62:0], 1'b0};
+    for (step = 1; step < 64; step = step * 2)
+      report_below = report_below | (report_below << step);
+  end
+
+  wire [63:0] report_pick = block_report & ~report_below;
+  wire        report_send = (|block_report) & ~inv_exclusive & (~err_valid | err_ready);
+  reg  [8:0]  report_queue;
+  integer     candidate;
+
+  always @(*) begin
+    report_queue = 9'd0;
+    for (candidate = 0; candidate < 64; candidate = candidate + 1)
+      report_queue = report_queue | ({9{report_pick[candidate]}} & block_queue[9*candidate +: 9]);
+  end
+
   always @(posedge clk) begin
     if (rst)
       err_valid <= 1'b0;
-    else if (error_stop)
+    else if (report_send)
       err_valid <= 1'b1;
     else if (err_ready)
       err_valid <= 1'b0;
   end
 
   always @(posedge clk) begin
-    if (error_stop)
-      err_queue <= head_queue;
+    if (report_send)
+      err_queue <= report_queue;
   end
 
   // per-block compares and strobes
@@ -193,10 +228,16 @@ module dpe_staging (
       assign page_hit[block] = ((page ^ inv_page) & ~inv_mask) == 52'd0;
       wire        queue_stale = (inv_qstale_valid0 & (queue == inv_qstale_queue0)) | (inv_qstale_valid1 & (queue == inv_qstale_queue1));
 
-      assign stale_hit[block] = queue_stale | (error_stop & (queue == head_queue));
+      wire        check_queue0 = (queue == inv_qcheck_queue0);
+      wire        check_queue1 = (queue == inv_qcheck_queue1);
+      wire        stopping = block_valid[block] & block_error[block] & ~block_purged[block];
+
+      assign stale_hit[block] = queue_stale | (error_drop & (queue == head_queue));
       assign purge_hit[block] = queue_stale & inv_qstale_purge;
-      assign check_hit0[block] = block_valid[block] & block_match[block] & (queue == inv_qcheck_queue0);
-      assign check_hit1[block] = block_valid[block] & block_match[block] & (queue == inv_qcheck_queue1);
+      assign check_hit0[block] = block_valid[block] & block_match[block] & check_queue0;
+      assign check_hit1[block] = block_valid[block] & block_match[block] & check_queue1;
+      assign stop_hit0[block] = stopping & check_queue0;
+      assign stop_hit1[block] = stopping & check_queue1;
     end
   endgenerate
 
@@ -209,6 +250,17 @@ module dpe_staging (
         block_valid[entry] <= 1'b1;
       else if (free_entry[entry])
         block_valid[entry] <= 1'b0;
+
+      if (rst)
+        block_report[entry] <= 1'b0;
+      else if (allocate_entry[entry])
+        block_report[entry] <= 1'b0;
+      else if (block_valid[entry] & purge_hit[entry])
+        block_report[entry] <= 1'b0;
+      else if (report_send & report_pick[entry])
+        block_report[entry] <= 1'b0;
+      else if (write_entry[entry] & beat_error & ~block_purged[entry])
+        block_report[entry] <= 1'b1;
 
       if (allocate_entry[entry]) begin
         block_stale[entry] <= 1'b0;
@@ -245,10 +297,14 @@ module dpe_staging (
     if (rst) begin
       inv_qcheck_hit0 <= 1'b0;
       inv_qcheck_hit1 <= 1'b0;
+      inv_qstop_hit0 <= 1'b0;
+      inv_qstop_hit1 <= 1'b0;
       inv_drained <= 1'b0;
     end else begin
       inv_qcheck_hit0 <= inv_qcheck_valid & (|check_hit0);
       inv_qcheck_hit1 <= inv_qcheck_valid & (|check_hit1);
+      inv_qstop_hit0 <= inv_qcheck_valid & (|stop_hit0);
+      inv_qstop_hit1 <= inv_qcheck_valid & (|stop_hit1);
       inv_drained <= inv_hold & ~head_started & ~(|row_valid) & ~read_pending & ~err_valid & xlate_idle & out_idle;
     end
   end
