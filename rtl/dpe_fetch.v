@@ -65,6 +65,7 @@ module dpe_fetch (
 
   // staging blocks
   input              stg_free_valid,
+  input      [6:0]   stg_used,
   output             stg_alloc,
   output     [8:0]   stg_alloc_queue,
   output     [15:0]  stg_alloc_index,
@@ -127,16 +128,18 @@ module dpe_fetch (
   wire free4    = ~valid4 | go4;
 
   // Picks are offered only into an empty stage 4 and against registered resource counts, so
-  // the pick's critical path starts at flops. One pick in two cycles is far above the rate of
-  // reads needed, and a pick that finds no resource at stage 7 simply gives up.
+  // the pick's critical path starts at flops. A tag and a staging block must be free for this
+  // pick and for each one ahead of it, or picks would race for the last block, and those that
+  // lose would give up after the round robin had passed them.
   wire [2:0] in_flight = {2'b00, valid4} + {2'b00, valid5} + {2'b00, valid6} + {2'b00, valid7};
+  wire [7:0] blocks_claimed = {1'b0, stg_used} + {5'd0, in_flight};
   reg        issue_ok;
 
   always @(posedge clk) begin
     if (rst)
       issue_ok <= 1'b0;
     else
-      issue_ok <= (tag_count > {3'b000, in_flight}) & stg_free_valid & read_room;
+      issue_ok <= (tag_count > {3'b000, in_flight}) & (blocks_claimed < 8'd64) & read_room;
   end
 
   wire load_status = free4 & status_request & ~hold;

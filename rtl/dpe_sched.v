@@ -1,7 +1,8 @@
 // Pending bits of the 512 queues and a one-cycle round-robin pick that clears its winner.
-// The bits are kept as 16 words of 32, each with its own round-robin pointer and a registered
-// summary bit. The pick chooses a word among the 16 summary bits while every word finds its
-// round-robin first bit in parallel, and the chosen word's bit is cleared in the same cycle.
+// The bits are kept as 16 words of 32 with a registered summary bit each. The last winner is held
+// as a word pointer, a lane pointer in its word (31 in every other word) and a bit that says whether
+// its word has pending queues above it, so the word choice and each word's first bit above its
+// pointer come from registers in parallel, and the pick is the next pending queue in queue order.
 module dpe_sched (
   input            clk,
   input            rst,
@@ -21,8 +22,8 @@ module dpe_sched (
   input      [8:0] clear_queue
 );
 
-  // lowest set bit, with a log-depth prefix OR instead of a carry chain
-  function [31:0] lowest32;
+  // positions above the lowest set bit, with a log-depth prefix OR instead of a carry chain
+  function [31:0] above_lowest32;
     input [31:0] bits;
     reg   [31:0] below;
     integer      step;
@@ -30,7 +31,14 @@ module dpe_sched (
       below = {bits[30:0], 1'b0};
       for (step = 1; step < 32; step = step * 2)
         below = below | (below << step);
-      lowest32 = bits & ~below;
+      above_lowest32 = below;
+    end
+  endfunction
+
+  function [31:0] lowest32;
+    input [31:0] bits;
+    begin
+      lowest32 = bits & ~above_lowest32(bits);
     end
   endfunction
 
@@ -46,19 +54,13 @@ module dpe_sched (
     end
   endfunction
 
-  // first set bit above a pointer, else the lowest set bit
-  function [31:0] round_robin;
-    input [31:0] bits;
-    input [4:0]  pointer;
-    reg   [31:0] above;
-    integer      n;
+  // lanes above a pointer
+  function [31:0] above_pointer;
+    input [4:0] pointer;
+    integer     n;
     begin
       for (n = 0; n < 32; n = n + 1)
-        above[n] = (n > pointer);
-      if (|(bits & above))
-        round_robin = lowest32(bits & above);
-      else
-        round_robin = lowest32(bits);
+        above_pointer[n] = (n > pointer);
     end
   endfunction
 
@@ -76,6 +78,9 @@ module dpe_sched (
   // word level round robin
   wire [15:0] summary;
   reg  [3:0]  word_pointer;
+  reg         upper;
+  wire [15:0] upper_pick;
+  wire [15:0] upper_stay;
 
   wire [15:0] word_above;
   wire [15:0] word_masked;
@@ -85,13 +90,14 @@ module dpe_sched (
   wire [15:0] word_select;
   reg  [3:0]  word_index;
 
+  // Words after the last winner's, and that word itself while it has queues above the winner
   genvar w;
   generate
     for (w = 0; w < 16; w = w + 1) begin : above
       if (w == 0) begin : lowest
-        assign word_above[w] = 1'b0;
+        assign word_above[w] = (word_pointer == w) & upper;
       end else begin : higher
-        assign word_above[w] = (word_pointer < w);
+        assign word_above[w] = (word_pointer < w) | ((word_pointer == w) & upper);
       end
     end
   endgenerate
@@ -111,11 +117,16 @@ module dpe_sched (
         word_index = word_index | i[3:0];
   end
 
+  // Reset points at queue 511, so the first pick is the lowest pending queue
   always @(posedge clk) begin
-    if (rst)
-      word_pointer <= 4'd0;
-    else if (pick_valid)
-      word_pointer <= word_index;
+    if (rst) begin
+      word_pointer <= 4'd15;
+      upper        <= 1'b0;
+    end else begin
+      if (pick_valid)
+        word_pointer <= word_index;
+      upper <= pick_valid ? (|(upper_pick & word_select)) : (|upper_stay);
+    end
   end
 
   // set and clear decode, word hit times lane one-hot
@@ -155,25 +166,35 @@ module dpe_sched (
         .gated_clk   (word_clock)
       );
 
-      // round-robin first bit of the registered word
-      wire [31:0] first = round_robin(pending, pointer);
-      wire [4:0]  index = encode32(first);
+      // first bit above the pointer, else the lowest, and what stays above it
+      wire [31:0] above_lane = above_pointer(pointer);
+      wire [31:0] candidates = (|(pending & above_lane)) ? (pending & above_lane) : pending;
+      wire [31:0] beyond     = above_lowest32(candidates);
+      wire [31:0] first      = candidates & ~beyond;
+      wire [4:0]  index      = encode32(first);
+
+      assign upper_pick[w] = |((pending | sets) & beyond);
+      assign upper_stay[w] = |(((pending & ~clears) | sets) & above_lane);
 
       // The summary after a pick needs only whether a second bit was pending, which comes
       // from registers. A clear never meets a pick, because queues are purged under hold.
       wire        several      = |(pending & ~lowest32(pending));
       wire [31:0] next_pending = (pending & ~(first & {32{word_select[w]}}) & ~clears) | sets;
-      wire [4:0]  next_pointer = word_select[w] ? index : pointer;
       wire        next_summary = word_select[w] ? (several | (|sets)) : (|((pending & ~clears) | sets));
 
       always @(posedge word_clock) begin
-        if (rst) begin
+        if (rst)
           pending <= 32'd0;
-          pointer <= 5'd0;
-        end else begin
+        else
           pending <= next_pending;
-          pointer <= next_pointer;
-        end
+      end
+
+      // The lane pointer follows the winner, and every other word points past its last lane
+      always @(posedge clk) begin
+        if (rst)
+          pointer <= 5'd31;
+        else if (pick_valid)
+          pointer <= word_select[w] ? index : 5'd31;
       end
 
       reg summary_bit;
