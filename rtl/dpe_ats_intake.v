@@ -117,14 +117,19 @@ module dpe_ats_intake (
     end
   end
 
+  // With S set the translation covers an aligned range coded in the low page bits, as in an
+  // Invalidate Request, so the requested page keeps its offset within that range.
+  wire [51:0] range_mask = port_size ? (port_page ^ (port_page + 52'd1)) : 52'd0;
+  wire [51:0] phys_page  = (port_page & ~range_mask) | (lookup_iova & range_mask);
+
   always @(posedge clk) begin
     if (good) begin
       fill_queue <= lookup_queue;
       fill_slot  <= lookup_slot;
       fill_page  <= lookup_page;
-      fill_phys  <= port_page;
+      fill_phys  <= phys_page;
       xfill_page  <= lookup_iova;
-      xfill_phys  <= port_page;
+      xfill_phys  <= phys_page;
       xfill_read  <= port_read;
       xfill_write <= port_write;
     end
