@@ -57,32 +57,32 @@
       "sim/fakeram_256x64.v",
       "sim/fakeregfile_128x64.v",
       "sim/icg_cell.v",
-      "tb/dpe_ref.sv",
-      "tb/dpe_tb_pkg.sv",
-      "tb/dpe_tb.sv"
+      "build/bench/src/tb/dpe_ref.sv",
+      "build/bench/src/tb/dpe_tb_pkg.sv",
+      "build/bench/src/tb/dpe_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/src/tb"
     ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cold,cache,cache_burst",
+      "+test=cold,cache,cache_burst,window_range,buffer_range",
       "+test=rings",
-      "+test=neighbours,sweep",
+      "+test=neighbours,sweep,pick_share,pick_staging_full",
       "+test=bunched",
-      "+test=inval,unaffected,unaffected_held",
-      "+test=invq",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=program,held_program",
-      "+test=resets,reset_edge",
+      "+test=inval,unaffected,unaffected_held,window_kept,walk_fill",
+      "+test=invq,window_stale,inval_programming",
+      "+test=errors,error_stop,error_gap,error_inval",
+      "+test=backpressure,held_table",
+      "+test=program,held_program,program_fill",
+      "+test=resets,reset_edge,reset_fields",
       "+test=reset_min,scan_mode,scan_traffic +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/dpe_ref.sv",
+  "model": "build/bench/src/tb/dpe_ref.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

@@ -1,4 +1,5 @@
-include = ["signoff/dpe.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_faults.toml"]
+include = ["signoff/dpe.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_faults.toml",
+  "signoff/dpe_fix_faults.toml", "signoff/dpe_metal_faults.toml", "signoff/dpe_mends_faults.toml"]
 design = "design.json"
 
 [files]

@@ -1,9 +1,10 @@
-include = ["signoff/dpe_1100.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_fix_faults.toml"]
+include = ["signoff/dpe_1100.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_fix_faults.toml",
+  "signoff/dpe_metal_faults.toml", "signoff/dpe_mends_faults.toml"]
 design = "design_1100.json"
 name = "dpe-1100"
 
-# Release 1.2: the 1.1 GHz speed grade, the patched RTL of release 1.1 laid out afresh. The
-# patched RTL and bench are the copy that make writes to build/fix/src from eco/*.patch.
+# The 1.1 GHz speed grade: the RTL laid out at 909 ps. The bench is the copy that make writes to
+# build/bench/src from tb/ and the bench patches of eco/.
 [files]
 synth = "build/dpe_1100/synth/dpe.v"
 def = "build/dpe_1100/final/dpe.def"

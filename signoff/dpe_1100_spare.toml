@@ -1,9 +1,10 @@
-include = ["signoff/dpe_1100_spare.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_fix_faults.toml"]
+include = ["signoff/dpe_1100_spare.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_fix_faults.toml",
+  "signoff/dpe_metal_faults.toml", "signoff/dpe_mends_faults.toml"]
 design = "design_1100.json"
 name = "dpe-1100-spare"
 
-# Release 1.3: the 1.1 GHz grade laid out afresh with the spare-cell fabric. The RTL, bench and
-# synthesis are the grade's.
+# The 1.1 GHz grade laid out with the spare-cell fabric. The RTL, bench and synthesis are the
+# grade's.
 [files]
 synth = "build/dpe_1100/synth/dpe.v"
 def = "build/dpe_1100_spare/final/dpe.def"

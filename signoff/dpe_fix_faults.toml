@@ -1,5 +1,5 @@
-# Deliberate faults of release 1.1, each bringing back the 1.0 behaviour of one change in the
-# patched copy, which the bench must catch
+# Deliberate faults of release 1.1, each bringing back the 1.0 behaviour of one change in the RTL,
+# which the bench must catch
 
 # Change 1: the request fields have no reset again
 [[fault]]
