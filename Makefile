@@ -9,7 +9,7 @@ include tools/checks.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv early bench model lock signoff signoff-base signoff-eco signoff-fix signoff-eco-fix ci-setup ci-function ci-function-fix ci-function-1100 ci-function-metal ci-equiv ci-early FORCE
+.PHONY: synth equiv early bench bench-source model lock signoff signoff-base signoff-eco ci-setup ci-function ci-function-1100 ci-equiv ci-early FORCE
 
 # design.json
 design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -114,6 +114,33 @@ $(STAMP_DIR)/early.done: $(STAMP_DIR)/early
 	tail -n 1 $(STAMP_DIR)/early.log
 	touch $@
 
+# The bench is the locked testbench with the bench patches of eco/ applied, in order, to a copy
+# under build/. The design descriptions name the copy's files.
+BENCH_SOURCE = build/bench/src
+BENCH_PATCHES = eco/fix_bench.patch eco/fill_guard_bench.patch eco/mends_bench.patch
+BENCH_STAMPS = build/bench/stamps
+$(shell mkdir -p $(BENCH_STAMPS))
+
+bench-source: $(BENCH_STAMPS)/source.done
+
+$(filter $(BENCH_SOURCE)/%,$(BENCH_FILES)): $(BENCH_STAMPS)/source.done
+
+$(BENCH_STAMPS)/source: $(sort $(wildcard tb/*)) $(BENCH_PATCHES) FORCE
+	$(call content_stamp,$(BENCH_PATCHES))
+
+$(BENCH_STAMPS)/source.done: $(BENCH_STAMPS)/source
+	rm -rf $(BENCH_SOURCE).new
+	mkdir -p $(BENCH_SOURCE).new
+	cp -r tb $(BENCH_SOURCE).new/
+	@for patch in $(BENCH_PATCHES); do \
+	  echo "bench-source: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(BENCH_SOURCE).new < $$patch || exit 1; \
+	done
+	mkdir -p $(BENCH_SOURCE)
+	rsync -rc --delete $(BENCH_SOURCE).new/ $(BENCH_SOURCE)/
+	rm -rf $(BENCH_SOURCE).new
+	touch $@
+
 # testbench runs in the simulator, one for each entry of the bench's plusargs
 BENCH_DIR := build/dpe/bench
 
@@ -144,21 +171,18 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 model:
 	bash model/run.sh
 
-# Sign-off of every revision. The seven layouts are built first, in one make. The sign-off runs
+# Sign-off of every revision. The four layouts are built first, in one make. The sign-off runs
 # then go two at a time, at SIGNOFF_PARALLEL_THREADS each, with nothing beside them: most of a run
 # is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the machine's
 # 47 GB (run g2), so two fit only at fewer threads, and two at -j 4 reached 44.2 GB where their
-# extractions overlapped (run g3). The last revision's run follows at THREADS, beside the proofs
-# and own checks of the first six, which go one revision at a time so that no two makes read the
-# layouts' stage hashes at once. Every check runs whatever the verdicts, and each run's output
-# goes to its folder's .log (SIGNOFF_ARGS=--record renews runs/signoff.csv).
+# extractions overlapped (run g3). Each revision's proofs and own checks follow, one revision at a
+# time, so that no two makes read the layouts' stage hashes at once. Every check runs whatever the
+# verdicts, and each run's output goes to its folder's .log (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv).
 SIGNOFF_DIR := build/signoff
 ECO_SIGNOFF_DIR := build/signoff_eco
-FIX_SIGNOFF_DIR := build/signoff_fix
-ECO_FIX_SIGNOFF_DIR := build/signoff_eco_fix
 GRADE_SIGNOFF_DIR := build/signoff_1100
 SPARE_SIGNOFF_DIR := build/signoff_1100_spare
-METAL_SIGNOFF_DIR := build/signoff_1100_metal
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_PARALLEL_THREADS ?= 4
@@ -166,42 +190,31 @@ SIGNOFF_PARALLEL_THREADS ?= 4
 OWN_CHECK_JOBS ?= 3
 
 # revision: configuration and output folder
-SIGNOFF_REVISIONS = base eco fix eco-fix 1100 1100-spare 1100-metal
-SIGNOFF_FIRST = base eco fix eco-fix 1100 1100-spare
-SIGNOFF_LAST = 1100-metal
+SIGNOFF_REVISIONS = base eco 1100 1100-spare
 signoff_config_base = signoff/dpe.toml
 signoff_config_eco = signoff/dpe_eco.toml
-signoff_config_fix = signoff/dpe_fix.toml
-signoff_config_eco-fix = signoff/dpe_eco_fix.toml
 signoff_config_1100 = signoff/dpe_1100.toml
 signoff_config_1100-spare = signoff/dpe_1100_spare.toml
-signoff_config_1100-metal = signoff/dpe_1100_metal.toml
 signoff_out_base = $(SIGNOFF_DIR)
 signoff_out_eco = $(ECO_SIGNOFF_DIR)
-signoff_out_fix = $(FIX_SIGNOFF_DIR)
-signoff_out_eco-fix = $(ECO_FIX_SIGNOFF_DIR)
 signoff_out_1100 = $(GRADE_SIGNOFF_DIR)
 signoff_out_1100-spare = $(SPARE_SIGNOFF_DIR)
-signoff_out_1100-metal = $(METAL_SIGNOFF_DIR)
 
 .PHONY: signoff-layouts $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision) signoff-checks-$(revision))
 
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) signoff-layouts || exit 1; \
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_FIRST)) \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
 	  SIGNOFF_THREADS=$(SIGNOFF_PARALLEL_THREADS) || status=1; \
-	$(MAKE) signoff-run-$(SIGNOFF_LAST) & last=$$!; \
-	for revision in $(SIGNOFF_FIRST); do \
+	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) signoff-checks-$$revision || status=1; \
 	done; \
-	wait $$last || status=1; \
-	$(MAKE) signoff-checks-$(SIGNOFF_LAST) || status=1; \
 	grep -h -E '^SIGNOFF' $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_out_$(revision)).log) || status=1; \
 	echo "signoff: every revision in $$(( ($$(date +%s) - start) / 60 )) min, status $$status"; \
 	exit $$status
 
-signoff-layouts: final eco fix-base fix-eco final-1100 final-1100-spare final-1100-metal
+signoff-layouts: final eco final-1100 final-1100-spare
 
 # One sign-off run, with no layout rule behind it, so that runs can go side by side
 SIGNOFF_THREADS ?= $(THREADS)
@@ -223,40 +236,17 @@ signoff-checks-base:
 signoff-checks-eco:
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco BENCH_LOGS_ECO=$(ECO_SIGNOFF_DIR)/bench
 
-# Release 1.1: the functional ECO of each revision, with the proof of its layout against the
-# patched RTL among its own checks
-signoff-checks-fix:
-	status=0; \
-	$(MAKE) equiv-fix || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-fix BENCH_LOGS_FIX=$(FIX_SIGNOFF_DIR)/bench || status=1; \
-	exit $$status
-
-signoff-checks-eco-fix:
-	status=0; \
-	$(MAKE) equiv-eco-fix || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-eco-fix BENCH_LOGS_ECO_FIX=$(ECO_FIX_SIGNOFF_DIR)/bench || status=1; \
-	exit $$status
-
-# Release 1.2: the 1.1 GHz grade, proved against the patched RTL as well
+# The grade and its spare layout, each proved against the RTL
 signoff-checks-1100:
 	status=0; \
 	$(MAKE) equiv-1100 || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100 || status=1; \
 	exit $$status
 
-# Release 1.3: the spare layout, proved against the patched RTL of 1.1, and the metal-only ECO,
-# proved against the fixed RTL, with the list of the mask layers that the ECO changed
 signoff-checks-1100-spare:
 	status=0; \
 	$(MAKE) equiv-1100-spare || status=1; \
 	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100-spare SPARES_BENCH_LOGS=$(SPARE_SIGNOFF_DIR)/bench || status=1; \
-	exit $$status
-
-signoff-checks-1100-metal:
-	status=0; \
-	$(MAKE) equiv-1100-metal || status=1; \
-	$(MAKE) -k -j $(OWN_CHECK_JOBS) own-checks-1100-metal || status=1; \
-	$(MAKE) mask-list || status=1; \
 	exit $$status
 
 # One revision alone: its layout, its sign-off at THREADS, its proofs and checks
@@ -265,12 +255,6 @@ signoff-base: final
 
 signoff-eco: final eco
 	status=0; $(MAKE) signoff-run-eco || status=1; $(MAKE) signoff-checks-eco || status=1; exit $$status
-
-signoff-fix: final fix-base
-	status=0; $(MAKE) signoff-run-fix || status=1; $(MAKE) signoff-checks-fix || status=1; exit $$status
-
-signoff-eco-fix: final eco fix-eco
-	status=0; $(MAKE) signoff-run-eco-fix || status=1; $(MAKE) signoff-checks-eco-fix || status=1; exit $$status
 
 # Surviving mutants of the 1.0 sign-off, compared with the RTL at the ports of the unit around
 # each (scripts/mutant_proof.sh). Mutant 17 must prove equivalent, and a mutant of the same
@@ -292,43 +276,30 @@ ci-setup:
 	@echo "$(TOOL_VERSIONS)"
 	@[ -n "$(SYNTH_VERSION)" ] && [ -n "$(PNR_VERSION)" ] && [ -n "$(SIM_VERSION)" ] && [ -n "$(EQUIV_VERSION)" ]
 
-ci-function:
+ci-function: bench-source
 	signoff run signoff/dpe.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff_ci -j $(THREADS)
 
-# the bench of release 1.1 on the patched copy
-ci-function-fix: fix-source
-	signoff run signoff/dpe_fix.toml --only lock,design,bench --out build/signoff_ci_fix -j $(THREADS)
-
-# the bench of release 1.2 at the 1.1 GHz grade's period, on the same patched copy
-ci-function-1100: fix-source
+# the bench at the 1.1 GHz grade's period
+ci-function-1100: bench-source
 	signoff run signoff/dpe_1100.toml --only lock,design,bench --out build/signoff_ci_1100 -j $(THREADS)
-
-# the bench of release 1.3 on the fixed copy, with the directed test of its fix
-ci-function-metal: metal-source
-	signoff run signoff/dpe_1100_metal.toml --only lock,design,bench --out build/signoff_ci_metal -j $(THREADS)
 
 ci-equiv: equiv
 
 ci-early: early
 
-# release 1.1: the functional ECO of both revisions
-include flow/fix.mk
-
-# Equivalence of each final layout of the patched RTL (both functional ECOs and the 1.1 GHz
-# grade) with that RTL, as make equiv proves the placed base against the frozen RTL: $(1) name,
-# $(2) build folder of the revision, $(3) its synthesis folder, $(4) what builds that synthesis,
-# $(5) its RTL files when they are not release 1.1's patched copy
-define equiv_fix
+# Equivalence of the final layouts of the grade with the RTL, as make equiv proves the placed base:
+# $(1) name, $(2) build folder of the revision, $(3) its synthesis folder
+define equiv_final
 .PHONY: equiv-$(1)
-equiv-$(1): $(2)/final/$(DESIGN).def $(4)
+equiv-$(1): $(2)/final/$(DESIGN).def
 	rm -rf $(2)/equiv
 	mkdir -p $(2)/equiv/in
-	@echo "equiv-$(1): netlist of $(2)/final/$(DESIGN).def against the patched RTL, in $(2)/equiv"
+	@echo "equiv-$(1): netlist of $(2)/final/$(DESIGN).def against the RTL, in $(2)/equiv"
 	@env DEF_FILE=$(2)/final/$(DESIGN).def NETLIST_FILE=$(2)/equiv/final.v $$(EQUIV_NETLIST_RUN) \
 	  > $(2)/equiv/netlist.log 2>&1 || { tail -n 20 $(2)/equiv/netlist.log; exit 1; }
 	$$(DROP_SCAN_OUTPUTS) $(2)/equiv/final.v $(2)/equiv/in/dpe.v dpe scan_out
 	@$$(REFERENCE_RUN) -o $(2)/equiv/in/reference.v --findings $(2)/equiv/in/reference.findings \
-	  $(if $(5),$(5),$(FIX_RTL_FILES)) > $(2)/equiv/reference.log 2>&1 || { tail -n 20 $(2)/equiv/reference.log; exit 1; }
+	  $(RTL_FILES) > $(2)/equiv/reference.log 2>&1 || { tail -n 20 $(2)/equiv/reference.log; exit 1; }
 	cp -r $(3)/stages $(2)/equiv/in/stages
 	@{ cat $$(EQUIV_JOB); \
 	  echo "liberty_files: $$(call yaml_list,$$(EQUIV_LIBS))"; \
@@ -337,16 +308,11 @@ equiv-$(1): $(2)/final/$(DESIGN).def $(4)
 	  || { grep -E 'Verdict|difference|diagnosis' $(2)/equiv/run.log | tail -n 20; exit 1; }
 	@grep -E 'Verdict' $(2)/equiv/run.log
 endef
-$(eval $(call equiv_fix,fix,$(FIX_BUILD),$(FIX_SYNTH_DIR),$(FIX_STAMPS)/synth.done))
-$(eval $(call equiv_fix,eco-fix,$(FIX_ECO_BUILD),$(FIX_SYNTH_DIR),$(FIX_STAMPS)/synth.done))
 
-# release 1.3: spare cells and a metal-only ECO
-include flow/metal.mk
-
-# release 1.2: the 1.1 GHz speed grade
+# the 1.1 GHz speed grade
 include flow/grade.mk
-$(eval $(call equiv_fix,1100,$(GRADE_BUILD),$(GRADE_SYNTH_DIR),))
+$(eval $(call equiv_final,1100,$(GRADE_BUILD),$(GRADE_SYNTH_DIR)))
 
-# release 1.3: the grade laid out afresh with spare cells, proved against the patched RTL of 1.1
+# the grade laid out with spare cells
 include flow/spare.mk
-$(eval $(call equiv_fix,1100-spare,build/$(DESIGN)_1100_spare,$(GRADE_SYNTH_DIR),))
+$(eval $(call equiv_final,1100-spare,build/$(DESIGN)_1100_spare,$(GRADE_SYNTH_DIR)))

@@ -1,8 +1,24 @@
 # Release 1.1: a functional ECO on both routed revisions
 #
+# The Makefile no longer includes this file, since the RTL now holds the change. make fix runs
+# it at commit aed2088.
+#
 # The RTL and bench changes are patches in eco/, applied to a copy of rtl/, tb/ and sim/. The
 # patched RTL is synthesized as the 1.0 RTL is, and a script copies the logic that changed onto
 # each routed revision, which is then placed, routed and repaired where it changed.
+
+# settings
+# Each revision starts from its routed 1.0 database and writes its own final stage.
+FIX_BUILD = $(BUILD)_fix
+FIX_ECO_BUILD = $(ECO_BUILD)_fix
+# The RTL ties the scan outputs low; only the routed netlist drives them.
+FIX_IGNORE_PORTS = scan_out
+# The same repair targets as the I/O ECO, at its pinned thread count
+FIX_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
+FIX_HOLD_MARGIN = $(ECO_HOLD_MARGIN)
+FIX_THREADS = 4
+# Nets of more pins than this don't pull a new cell towards them
+FIX_PLACE_NET_PINS = 8
 
 FIX_SOURCE = build/fix/src
 # Release 1.3's patches in eco/ go only to its own copy (flow/metal.mk).
@@ -102,3 +118,44 @@ fix-picture: $(FIX_BUILD)/final/$(DESIGN).def
 # The routed starts, written with their DEFs
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).def ;
 $(ECO_FINAL)/$(DESIGN).odb $(ECO_FINAL)/$(DESIGN).v: $(ECO_FINAL)/$(DESIGN).def ;
+
+# The own checks on the two layouts of the functional ECO (release 1.1), with its instance count
+# against each routed start. The request fields that 1.1 resets join the four-state check.
+FIX_RESET_OUTPUTS = req_kind|req_tag|invc_itag
+BENCH_LOGS_FIX ?= build/signoff_fix/bench
+BENCH_LOGS_ECO_FIX ?= build/signoff_eco_fix/bench
+.PHONY: own-checks-fix own-checks-eco-fix fix-count eco-fix-count fix-frozen
+
+fix-count: $(FINAL_DEF) $(FIX_BUILD)/final/$(DESIGN).def
+	python3 scripts/eco_count.py --base $(FINAL_DEF) --eco $(FIX_BUILD)/final/$(DESIGN).def \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) --targets $(OWN_TARGETS)
+
+eco-fix-count: $(ECO_DEF) $(FIX_ECO_BUILD)/final/$(DESIGN).def
+	python3 scripts/eco_count.py --base $(ECO_DEF) --eco $(FIX_ECO_BUILD)/final/$(DESIGN).def \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) --targets $(OWN_TARGETS)
+
+own-checks-fix: fix-count
+	$(MAKE) -k own-checks FINAL_DEF=$(FIX_BUILD)/final/$(DESIGN).def FINAL_NETLIST=$(FIX_BUILD)/final/$(DESIGN).v \
+	  CHECKS=$(FIX_BUILD)/checks FLOORPLAN_REVISION=base BENCH_LOGS=$(BENCH_LOGS_FIX) RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
+
+own-checks-eco-fix: eco-fix-count
+	$(MAKE) -k own-checks FINAL_DEF=$(FIX_ECO_BUILD)/final/$(DESIGN).def \
+	  FINAL_NETLIST=$(FIX_ECO_BUILD)/final/$(DESIGN).v CHECKS=$(FIX_ECO_BUILD)/checks FLOORPLAN_REVISION=eco \
+	  BENCH_LOGS=$(BENCH_LOGS_ECO_FIX) RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
+
+# The [frozen] tables of both configurations, from the cells that the ECO removed or moved
+FIX_FROZEN_REASON = the functional ECO removes the cells whose logic it replaced, and legalizes the cells that it adds and resizes
+fix-frozen: $(FINAL_DEF) $(ECO_DEF) $(FIX_BUILD)/final/$(DESIGN).def $(FIX_ECO_BUILD)/final/$(DESIGN).def
+	python3 scripts/frozen_except.py --start $(FINAL_DEF) --final $(FIX_BUILD)/final/$(DESIGN).def \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) --reason '$(FIX_FROZEN_REASON)' --out signoff/dpe_fix_frozen.toml
+	python3 scripts/frozen_except.py --start $(ECO_DEF) --final $(FIX_ECO_BUILD)/final/$(DESIGN).def \
+	  --lef $(SC_LEFS) $(MACRO_LEFS) --reason '$(FIX_FROZEN_REASON)' --out signoff/dpe_eco_fix_frozen.toml
+
+# views
+.PHONY: views-fix views-eco-fix
+
+views-fix: $(FIX_BUILD)/final/$(DESIGN).def
+	$(MAKE) --no-print-directory view-files VIEW_FINAL=$(FIX_BUILD)/final VIEW_DIR=$(FIX_BUILD)/views
+
+views-eco-fix: $(FIX_ECO_BUILD)/final/$(DESIGN).def
+	$(MAKE) --no-print-directory view-files VIEW_FINAL=$(FIX_ECO_BUILD)/final VIEW_DIR=$(FIX_ECO_BUILD)/views VIEW_FUNC_SDC=$(ECO_SDC)

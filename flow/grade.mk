@@ -1,8 +1,8 @@
-# Release 1.2: the 1.1 GHz speed grade, revision dpe-1100
+# The 1.1 GHz speed grade, revision dpe-1100
 #
-# The patched RTL of release 1.1 is synthesized at the grade's period and laid out afresh by the
-# stage scripts of the base, with flow/settings_1100.mk read over the base settings. Every stage
-# runs in a make of its own with GRADE=1100, so that the stage hashes see one set of settings.
+# The RTL is synthesized at the grade's period and laid out by the stage scripts of the base, with
+# flow/settings_1100.mk read over the base settings. Every stage runs in a make of its own with
+# GRADE=1100, so that the stage hashes see one set of settings.
 
 GRADE_BUILD = build/$(DESIGN)_1100
 GRADE_SDC = constraints/func_1100.sdc
@@ -13,16 +13,15 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1100
 
 .PHONY: synth-1100 place-1100 route-1100 final-1100 signoff-1100 own-checks-1100 views-1100 picture-1100
 
-# synthesis of the patched RTL at the grade's period
+# synthesis at the grade's period
 ifeq ($(GRADE),1100)
 $(GRADE_SYNTH_DIR)/dpe.v: $(GRADE_STAMPS)/synth.done
 
-$(GRADE_STAMPS)/synth: $(FIX_STAMPS)/source.done $(FIX_RTL_FILES) $(call sdc_files,$(GRADE_SDC)) tools/synth.tcl \
-  tools/tools.mk FORCE
+$(GRADE_STAMPS)/synth: $(RTL_FILES) $(call sdc_files,$(GRADE_SDC)) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(SYNTH_VERSION))
 
 $(GRADE_STAMPS)/synth.done: $(GRADE_STAMPS)/synth
-	$(call synth_run,$(GRADE_SYNTH_DIR),$(FIX_RTL_FILES),$(GRADE_SDC))
+	$(call synth_run,$(GRADE_SYNTH_DIR),$(RTL_FILES),$(GRADE_SDC))
 	touch $@
 endif
 
@@ -45,7 +44,7 @@ signoff-1100: final-1100
 
 own-checks-1100:
 	$(GRADE_MAKE) -k own-checks OWN_TARGETS=scripts/targets_1100.toml CHECK_FUNC_SDC=$(GRADE_SDC) CORE_PERIOD_NS=0.909 \
-	  BENCH_LOGS=$(GRADE_SIGNOFF_DIR)/bench RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
+	  BENCH_LOGS=$(GRADE_SIGNOFF_DIR)/bench
 
 views-1100:
 	$(GRADE_MAKE) view-files VIEW_FUNC_SDC=$(GRADE_SDC)

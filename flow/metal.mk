@@ -1,5 +1,8 @@
 # Release 1.3: the spare-cell layout of the 1.1 GHz grade and its metal-only ECO
 #
+# The Makefile no longer includes this file or scripts/mask.mk, since the RTL now holds the fix.
+# make final-1100-metal and make mask-list run them at commit aed2088.
+#
 # The fix of the walk's clear is a third patch over release 1.1's, and its directed test a
 # fourth. Only this copy applies them, so the four revisions that keep the weakness are as they
 # were.
@@ -158,3 +161,6 @@ metal-patch-test:
 	cat $(METAL_BAD)/patch.log
 	grep -q 'the patch needs AO21x1_ASAP7_75t_R, of which no spare is' $(METAL_BAD)/patch.log
 	@echo "metal-patch-test: the patch script stopped, as it must"
+
+# Mask list of the metal-only ECO
+include scripts/mask.mk

@@ -98,16 +98,3 @@ ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = $(REPAIR_HOLD_MARGIN)
 # Pinned apart from THREADS, so that make rebuilds the signed-off ECO layout at any thread count
 ECO_THREADS = 4
-
-# functional ECO of release 1.1
-# Each revision starts from its routed 1.0 database and writes its own final stage.
-FIX_BUILD = $(BUILD)_fix
-FIX_ECO_BUILD = $(ECO_BUILD)_fix
-# The RTL ties the scan outputs low; only the routed netlist drives them.
-FIX_IGNORE_PORTS = scan_out
-# The same repair targets as the I/O ECO, at its pinned thread count
-FIX_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
-FIX_HOLD_MARGIN = $(ECO_HOLD_MARGIN)
-FIX_THREADS = 4
-# Nets of more pins than this don't pull a new cell towards them
-FIX_PLACE_NET_PINS = 8

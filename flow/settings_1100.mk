@@ -1,7 +1,7 @@
 # Layout settings of the 1.1 GHz speed grade (dpe-1100), read over the base revision's
 #
-# The grade is the patched RTL of release 1.1 at a core period of 909 ps, laid out afresh on the
-# base revision's outline and pin plan by the same stage scripts.
+# The grade is the RTL at a core period of 909 ps, laid out on the base revision's outline and pin
+# plan by the same stage scripts.
 
 BUILD = build/$(DESIGN)_1100
 FUNC_SDC = constraints/func_1100.sdc

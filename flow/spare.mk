@@ -1,4 +1,4 @@
-# Release 1.3: the 1.1 GHz grade laid out afresh with spare cells, revision dpe-1100-spare
+# The 1.1 GHz grade laid out with spare cells, revision dpe-1100-spare
 #
 # The grade's synthesis goes through the stage scripts of the base, with flow/settings_1100_spare.mk
 # read over the base settings, which adds the spares stage between scan and placement. Every stage
@@ -25,7 +25,7 @@ final-1100-spare: synth-1100
 # The grade's own checks at its period and targets, and the fabric report
 own-checks-1100-spare:
 	$(SPARES_MAKE) -k own-checks spare-report OWN_TARGETS=scripts/targets_1100.toml CHECK_FUNC_SDC=$(GRADE_SDC) \
-	  CORE_PERIOD_NS=0.909 BENCH_LOGS=$(SPARES_BENCH_LOGS) RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
+	  CORE_PERIOD_NS=0.909 BENCH_LOGS=$(SPARES_BENCH_LOGS)
 
 views-1100-spare:
 	$(SPARES_MAKE) view-files VIEW_FUNC_SDC=$(GRADE_SDC)

@@ -1,7 +1,7 @@
 # Hand-off views of the final layout: abstract LEF, SPEF, SDC of each mode, netlist and GDS, and a
 # Liberty model for each corner, written from constraints without the SDC's driving cells
 
-.PHONY: views views-base views-eco views-fix views-eco-fix
+.PHONY: views views-base views-eco
 
 VIEW_FINAL ?= $(BUILD)/final
 VIEW_DIR ?= $(BUILD)/views
@@ -11,19 +11,13 @@ VIEW_SHIFT_SDC = constraints/shift.sdc
 VIEW_LAYOUT = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).spef
 
 # Every revision, each into its own build folder
-views: views-base views-eco views-fix views-eco-fix views-1100 views-1100-spare views-1100-metal
+views: views-base views-eco views-1100 views-1100-spare
 
 views-base:
 	$(MAKE) --no-print-directory view-files
 
 views-eco: $(ECO_FINAL)/$(DESIGN).def
 	$(MAKE) --no-print-directory view-files VIEW_FINAL=$(ECO_FINAL) VIEW_DIR=$(ECO_BUILD)/views VIEW_FUNC_SDC=$(ECO_SDC)
-
-views-fix: $(FIX_BUILD)/final/$(DESIGN).def
-	$(MAKE) --no-print-directory view-files VIEW_FINAL=$(FIX_BUILD)/final VIEW_DIR=$(FIX_BUILD)/views
-
-views-eco-fix: $(FIX_ECO_BUILD)/final/$(DESIGN).def
-	$(MAKE) --no-print-directory view-files VIEW_FINAL=$(FIX_ECO_BUILD)/final VIEW_DIR=$(FIX_ECO_BUILD)/views VIEW_FUNC_SDC=$(ECO_SDC)
 
 .PHONY: view-files
 view-files: $(VIEW_LAYOUT) $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \

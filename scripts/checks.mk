@@ -77,8 +77,8 @@ scan-shift: $(FINAL_NETLIST)
 	tail -n 17 $(CHECKS)/scan_shift/sim.log
 	[ "$$(tail -n 1 $(CHECKS)/scan_shift/sim.log)" = "SCAN SHIFT PASS" ]
 
-# Control outputs after both resets, four states
-RESET_X_ALSO ?=
+# Control outputs after both resets, four states. The request fields that reset to 0 join them.
+RESET_X_ALSO ?= req_kind|req_tag|invc_itag
 reset-x: $(FINAL_NETLIST)
 	python3 scripts/reset_x.py --netlist $(FINAL_NETLIST) --top $(DESIGN) --platform $(PLATFORM_DIR) \
 	  --models $(SRAM_MODELS) --clock clk=$(CORE_PERIOD_NS) --clock ring_clk=4.0 --reset rst_n --reset ring_rst_n \
@@ -99,38 +99,6 @@ BENCH_LOGS_ECO ?= build/signoff_eco/bench
 own-checks-eco: eco-count
 	$(MAKE) -k own-checks FINAL_DEF=$(ECO_DEF) FINAL_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
 	  CHECKS=$(ECO_BUILD)/checks FLOORPLAN_REVISION=eco BENCH_LOGS=$(BENCH_LOGS_ECO)
-
-# The own checks on the two layouts of the functional ECO (release 1.1), with its instance count
-# against each routed start. The request fields that 1.1 resets join the four-state check.
-FIX_RESET_OUTPUTS = req_kind|req_tag|invc_itag
-BENCH_LOGS_FIX ?= build/signoff_fix/bench
-BENCH_LOGS_ECO_FIX ?= build/signoff_eco_fix/bench
-.PHONY: own-checks-fix own-checks-eco-fix fix-count eco-fix-count fix-frozen
-
-fix-count: $(FINAL_DEF) $(FIX_BUILD)/final/$(DESIGN).def
-	python3 scripts/eco_count.py --base $(FINAL_DEF) --eco $(FIX_BUILD)/final/$(DESIGN).def \
-	  --lef $(SC_LEFS) $(MACRO_LEFS) --targets $(OWN_TARGETS)
-
-eco-fix-count: $(ECO_DEF) $(FIX_ECO_BUILD)/final/$(DESIGN).def
-	python3 scripts/eco_count.py --base $(ECO_DEF) --eco $(FIX_ECO_BUILD)/final/$(DESIGN).def \
-	  --lef $(SC_LEFS) $(MACRO_LEFS) --targets $(OWN_TARGETS)
-
-own-checks-fix: fix-count
-	$(MAKE) -k own-checks FINAL_DEF=$(FIX_BUILD)/final/$(DESIGN).def FINAL_NETLIST=$(FIX_BUILD)/final/$(DESIGN).v \
-	  CHECKS=$(FIX_BUILD)/checks FLOORPLAN_REVISION=base BENCH_LOGS=$(BENCH_LOGS_FIX) RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
-
-own-checks-eco-fix: eco-fix-count
-	$(MAKE) -k own-checks FINAL_DEF=$(FIX_ECO_BUILD)/final/$(DESIGN).def \
-	  FINAL_NETLIST=$(FIX_ECO_BUILD)/final/$(DESIGN).v CHECKS=$(FIX_ECO_BUILD)/checks FLOORPLAN_REVISION=eco \
-	  BENCH_LOGS=$(BENCH_LOGS_ECO_FIX) RESET_X_ALSO='$(FIX_RESET_OUTPUTS)'
-
-# The [frozen] tables of both configurations, from the cells that the ECO removed or moved
-FIX_FROZEN_REASON = the functional ECO removes the cells whose logic it replaced, and legalizes the cells that it adds and resizes
-fix-frozen: $(FINAL_DEF) $(ECO_DEF) $(FIX_BUILD)/final/$(DESIGN).def $(FIX_ECO_BUILD)/final/$(DESIGN).def
-	python3 scripts/frozen_except.py --start $(FINAL_DEF) --final $(FIX_BUILD)/final/$(DESIGN).def \
-	  --lef $(SC_LEFS) $(MACRO_LEFS) --reason '$(FIX_FROZEN_REASON)' --out signoff/dpe_fix_frozen.toml
-	python3 scripts/frozen_except.py --start $(ECO_DEF) --final $(FIX_ECO_BUILD)/final/$(DESIGN).def \
-	  --lef $(SC_LEFS) $(MACRO_LEFS) --reason '$(FIX_FROZEN_REASON)' --out signoff/dpe_eco_fix_frozen.toml
 
 # Each check once on a bad input of tests/cases, where it must fail
 own-checks-test: clock-check-test vt-share-test scan-shift-test reset-x-test latency-test eco-count-test
@@ -191,6 +159,3 @@ path-classes: $(FINAL_DEF) $(CHECK_SPEF) scripts/path_classes.tcl
 	  $(CHECK_STA) scripts/path_classes.tcl > $(CHECKS)/path_classes.log 2>&1 \
 	  || { tail -n 5 $(CHECKS)/path_classes.log; exit 1; }
 	@cat $(CHECKS)/path_classes.txt
-
-# Mask list of the metal-only ECO (release 1.3)
-include scripts/mask.mk
