@@ -1,8 +1,9 @@
 // Pending bits of the 512 queues and a one-cycle round-robin pick that clears its winner.
 // The bits are kept as 16 words of 32 with a registered summary bit each. The last winner is held
-// as a word pointer, a lane pointer in its word (31 in every other word) and a bit that says whether
-// its word has pending queues above it, so the word choice and each word's first bit above its
-// pointer come from registers in parallel, and the pick is the next pending queue in queue order.
+// as a word pointer and a lane pointer in each word, 31 in every word but the winner's, with a bit
+// that says whether the winner's word has pending queues above it. The word choice and each
+// word's first bit above its pointer come from registers in parallel, and the pick is the next
+// pending queue in queue order.
 module dpe_sched (
   input            clk,
   input            rst,
@@ -78,9 +79,7 @@ module dpe_sched (
   // word level round robin
   wire [15:0] summary;
   reg  [3:0]  word_pointer;
-  reg         upper;
-  wire [15:0] upper_pick;
-  wire [15:0] upper_stay;
+  wire [15:0] upper;
 
   wire [15:0] word_above;
   wire [15:0] word_masked;
@@ -95,9 +94,9 @@ module dpe_sched (
   generate
     for (w = 0; w < 16; w = w + 1) begin : above
       if (w == 0) begin : lowest
-        assign word_above[w] = (word_pointer == w) & upper;
+        assign word_above[w] = upper[w];
       end else begin : higher
-        assign word_above[w] = (word_pointer < w) | ((word_pointer == w) & upper);
+        assign word_above[w] = (word_pointer < w) | upper[w];
       end
     end
   endgenerate
@@ -119,14 +118,10 @@ module dpe_sched (
 
   // Reset points at queue 511, so the first pick is the lowest pending queue
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       word_pointer <= 4'd15;
-      upper        <= 1'b0;
-    end else begin
-      if (pick_valid)
-        word_pointer <= word_index;
-      upper <= pick_valid ? (|(upper_pick & word_select)) : (|upper_stay);
-    end
+    else if (pick_valid)
+      word_pointer <= word_index;
   end
 
   // set and clear decode, word hit times lane one-hot
@@ -166,15 +161,18 @@ module dpe_sched (
         .gated_clk   (word_clock)
       );
 
-      // first bit above the pointer, else the lowest, and what stays above it
+      // first bit above the pointer, else the lowest
       wire [31:0] above_lane = above_pointer(pointer);
-      wire [31:0] candidates = (|(pending & above_lane)) ? (pending & above_lane) : pending;
-      wire [31:0] beyond     = above_lowest32(candidates);
-      wire [31:0] first      = candidates & ~beyond;
+      wire [31:0] masked     = pending & above_lane;
+      wire        any_above  = |masked;
+      wire [31:0] first      = any_above ? lowest32(masked) : lowest32(pending);
       wire [4:0]  index      = encode32(first);
 
-      assign upper_pick[w] = |((pending | sets) & beyond);
-      assign upper_stay[w] = |(((pending & ~clears) | sets) & above_lane);
+      // pending queues above the winner, or above the pointer when the word is not picked
+      wire [31:0] beyond     = any_above ? above_lowest32(masked) : above_lowest32(pending);
+      wire        upper_pick = |((pending | sets) & beyond);
+      wire        upper_stay = |(((pending & ~clears) | sets) & above_lane);
+      reg         upper_bit;
 
       // The summary after a pick needs only whether a second bit was pending, which comes
       // from registers. A clear never meets a pick, because queues are purged under hold.
@@ -191,11 +189,18 @@ module dpe_sched (
 
       // The lane pointer follows the winner, and every other word points past its last lane
       always @(posedge clk) begin
-        if (rst)
-          pointer <= 5'd31;
-        else if (pick_valid)
-          pointer <= word_select[w] ? index : 5'd31;
+        if (rst) begin
+          pointer   <= 5'd31;
+          upper_bit <= 1'b0;
+        end else if (pick_valid) begin
+          pointer   <= word_select[w] ? index : 5'd31;
+          upper_bit <= word_select[w] & upper_pick;
+        end else begin
+          upper_bit <= upper_stay;
+        end
       end
+
+      assign upper[w] = upper_bit;
 
       reg summary_bit;
 
