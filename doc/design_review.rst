@@ -565,6 +565,100 @@ Findings without a fault
 * R3, its block-boundary part: in the bench's half-delivered block every beat has
   already arrived, so removing the started-block term from the drain passes.
 
+Defects found after release 1.3
+-------------------------------
+
+The RTL of release 1.3 was simulated with legal input and its ports compared with
+the interface specification, the plan, the requirements and ATS. The defects below
+were in every revision, since they lay in the RTL that all of them share. Each is
+mended in the RTL, has a directed test that fails on the release 1.3 RTL, and a
+project fault that brings it back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 26 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R33
+     - One queue, 1,500 descriptors available, 300 to 400 cycles of read
+       latency. The read of positions 32 to 47 ends in an error beat while 0 to
+       31 are outstanding. The stop is raised when staging reaches the errored
+       block, 314 to 522 cycles later, and the queue issues 9 to 16 more reads in
+       between.
+     - Serious
+     - Each error beat is reported to the context at once, from a report bit on
+       its staging block, lowest block first.
+     - ``error_stop``; fault ``stop_at_head``
+     - Fixed
+   * - R34
+     - A read of one position ends in an error beat while its block is the
+       oldest in staging, and a later read of the queue is committed in the cycle
+       in which the block is freed, or while its report waits for the context.
+       That read is neither stopped nor made stale, so position 18 leaves after
+       11 and 12 to 17 are lost.
+     - Serious
+     - An errored block is freed only once the context has taken its stop, so
+       the stop names the queue before the block's leaving ends the stale
+       marking.
+     - ``error_gap`` (48 offsets of the beat); fault ``stop_gap``
+     - Fixed
+   * - R35
+     - A queue is stopped on an error, drained and shows ``Q_STATUS[49]``. An
+       Invalidate Request of a page that holds its window rewinds its fetch index
+       to the consumed index and sets it pending, and with R33 it reads its ring
+       again.
+     - Serious
+     - The walk neither rewinds nor sets pending a queue whose context has its
+       error bit or whose errored block stands in staging. Error reports and
+       errored blocks wait through the walk, so the walk finds every stop not yet
+       written.
+     - ``error_inval``; fault ``walk_rewinds_stopped``
+     - Fixed
+   * - R36
+     - A Translation Completion with S set answers a window or buffer request with
+       an 8 KB to 2 MB range. The engine takes the range's first page as the
+       requested page, so reads go to another page's memory and buffers get the
+       wrong physical page.
+     - Serious
+     - The fills keep the requested page's offset within the range, from the
+       IOVA page that the request table holds.
+     - ``window_range``, ``buffer_range``; fault ``range_ignored``
+     - Fixed
+   * - R37
+     - Queues 229 and 231 share a word of 32 pending bits and 221 has one of its
+       own. The pick rotates over the words, so 221 gets half of the reads and
+       229 and 231 a quarter each.
+     - Minor
+     - The winner's word is taken again while it has pending queues above the
+       winner, from a registered bit, so the next pending queue in queue order
+       wins.
+     - ``pick_share``; fault ``pick_by_word``
+     - Fixed
+   * - R38
+     - With staging full, several picks go out for each freed block. The first to
+       reach cycle 6 takes it, and the others give up after the round robin has
+       passed them, so a queue waits through up to 2,191 reads of fifteen others.
+     - Serious
+     - Fetch picks only while the used blocks plus the picks in flight leave a
+       block for the new pick, as it does for tags (rule P2).
+     - ``pick_staging_full``; fault ``pick_one_block``
+     - Fixed
+   * - R39
+     - A programming waits for the output path, which waits for a buffer
+       Translation Completion queued behind 32 Invalidate Requests. The
+       invalidation queue frees an entry when its invalidation starts, so with
+       32 waiting ``ats_ready`` falls and the engine hangs.
+     - Serious
+     - The queue holds 33 entries, so all 32 ITags can wait with ``ats_ready``
+       high.
+     - ``inval_programming``; fault ``invalidate_queue_32``
+     - Fixed
+
 Protocol models
 ---------------
 

@@ -35,20 +35,26 @@ Clocks and resets
 Both resets are synchronized inside, so their assertion and release take effect
 two to three cycles of their own clock after the pin changes. For a pin that
 changes between two rising edges, the second rising edge after the change is the
-first that sees it. From that edge on, a core reset holds every core ready low. The minimum length
-covers both synchronizers and one round trip of the register handshake between the
-domains.
+first that sees it. Every core ready goes low at the first edge that sees the
+assertion of ``rst_n``, and ``req_valid``, ``invc_valid``, ``desc_valid`` and
+``desc_flush_valid`` fall one edge later, when the reset takes effect. With
+``test_mode`` at 1 the readies fall with the pin and the valids at the next rising
+edge. The minimum length covers both synchronizers and one round trip of the
+register handshake between the domains.
 
 A core reset alone clears every queue context, window, cache entry, pending bit,
 read tag, staging block and queued invalidation. After the reset is released the
 engine clears its memories (the initialization walk, 258 ``clk`` cycles). Every
 ready of a core port (``db_ready``, ``cpl_ready``, ``ats_ready``) is low during the
-reset and the walk, and no output is valid. The register ring keeps running. A
-ring request to this node during a core reset or the walk gets an error response,
-and so does one that arrives within about 3 ``ring_clk`` cycles after the walk
-ends. A request already in flight when the core reset arrives gets an error
-response within about 10 ``ring_clk`` cycles, unless the core had already answered
-it, in which case that real response is sent.
+reset and the walk, and no output is valid. A transfer can first be taken at the
+257th rising edge of ``clk`` after the first edge that sees the release (the 256th
+with ``test_mode`` at 1). The register ring keeps running. A ring request to this
+node during a core reset or the walk gets an error response, and so may one that
+arrives up to 3 ``ring_clk`` cycles after the walk ends. A request already in
+flight when the core reset arrives gets an error response, unless the core had
+already answered it, in which case that real response is sent. Either response
+leaves within 10 ``ring_clk`` cycles after ``rst_n`` falls, or in the first empty
+slot after that.
 The host link's own reset must be asserted together with ``rst_n``, so that
 completions of reads issued before the reset never arrive afterwards.
 
@@ -61,8 +67,10 @@ Before release 1.1 the three fields had no reset either.
 A ring reset alone clears the ring node and the ring half of the register bridge.
 Traffic on the core ports goes on. A register request that was in flight gets no
 response, but the core may still carry it out. After the ring reset the node
-answers every request for it with an error response until the core has finished
-any such lost request, and for a few ``ring_clk`` cycles (about 3) after that.
+answers every request for it with an error response. The first request that it
+serves can arrive at the fifth rising edge of ``ring_clk`` after the first edge
+that sees the release, or, if the core is still working on such a lost request,
+at most 4 ``ring_clk`` cycles after the core has finished it.
 
 Doorbell
 --------
@@ -179,16 +187,21 @@ whole read errored. The read's tag is released only by ``cpl_last``, so a later 
 of the same read can never be taken for a new read.
 
 After an error beat the queue delivers no descriptor from that read or from any
-later read, and it stops (``Q_STATUS[49]``). Blocks ahead of the errored read in
-ring order are still delivered. When the error cuts a block short, the
-descriptors that left before the error beat stay delivered, and the queue's
-consumed index is not moved past any part of the block.
+later read, and it stops (``Q_STATUS[49]``). The stop is taken at the beat: no
+read of the queue is requested later than 8 cycles after the beat is taken, and
+a ``Q_STATUS`` read requested after the beat shows the stop. An error beat on a read that an
+invalidation has already marked stale stops the queue as well. Blocks ahead of the
+errored read in ring order are still delivered. When the error cuts a block short,
+the descriptors of the block that had been sent to the output queue when the error
+beat reached staging are still delivered and the rest are dropped, so what leaves
+is the first part of the block. The queue's consumed index is not moved past any
+part of the block.
 
 A beat whose tag has no read outstanding is dropped and counted in ``CPL_DROPS``.
 ``cpl_ready`` is high in normal operation, because staging space was reserved when
 the read was issued. It falls only in reset, in the initialization walk, and for
-one cycle in four while the output queue is short of descriptors and complete
-blocks wait in staging.
+one cycle in four while a row of the output queue is free and the next beat of the
+oldest block waits in staging behind arriving beats.
 
 Translation completions and invalidations
 -----------------------------------------
@@ -217,8 +230,10 @@ Translation completions and invalidations
      - in
      - The S bit. On an Invalidate Request with S set, the range is given by the
        lowest zero bit of ``ats_addr[63:12]`` as in ATS (bit 12 zero: 8 KB, bits
-       12 set and 13 zero: 16 KB, and so on). It is ignored on a Translation
-       Completion, whose result is used for the requested 4 KB page only.
+       12 set and 13 zero: 16 KB, and so on). On a Translation Completion with S
+       set, the Translated Address names such a range, and the engine takes the
+       page at the requested page's offset in it, for the requested 4 KB page
+       only.
    * - ``ats_read``, ``ats_write``
      - in
      - Translation Completion: the R and W permissions. Both zero means the
@@ -231,10 +246,11 @@ Translation completions and invalidations
 A Translation Completion whose tag has no translation request outstanding is
 dropped and counted in ``ATS_DROPS``. How an Invalidate Request treats the window
 Translation Requests in flight is given under Invalidation completions. ``ats_ready`` never waits for a read to
-retire. It falls only in reset, in the initialization walk, and while 32
-Invalidate Requests are queued. The engine advertises an Invalidate Queue Depth
-of 32 (encoded as 0), one entry for each ITag, so a host that keeps to the ITag
-space never sees ``ats_ready`` fall for that reason.
+retire. It falls only in reset, in the initialization walk, and while 33
+Invalidate Requests wait to start. The engine advertises an Invalidate Queue Depth
+of 32 (encoded as 0). A host that keeps to the ITag space has at most 32 waiting,
+even while a programming holds them back, so it never sees ``ats_ready`` fall for
+that reason.
 
 Invalidation completions
 ------------------------
@@ -257,15 +273,17 @@ Invalidation completions
        ``invc_ready`` high.
 
 A queue is affected by an Invalidate Request when one of its windows, one of its
-reads in flight or one of its staged blocks lies in the range. Every read in
-flight and every staged block of an affected queue is discarded, whatever page it
-came through, and the queue is rewound to its consumed index. A queue that is not
-affected keeps its reads and blocks and is not rewound, so it reads no ring
-position a second time.
+reads in flight or one of its staged blocks lies in the range. Reads and blocks
+left from the queue's previous ring count too, so an invalidation of an old ring's
+page can rewind the new ring. Every read in flight and every staged block of an
+affected queue is discarded, whatever page it came through, and the queue is
+rewound to its consumed index. A queue that is not affected keeps its reads and
+blocks and is not rewound, so it reads no ring position a second time.
 
 Invalidate Requests are processed one at a time in arrival order, and their
 completions leave in that order on this posted port, which never waits for
-``req_ready``. When a completion leaves:
+``req_ready``. Once offered, a completion stays valid and unchanged until it is
+taken. When a completion leaves:
 
 * no window and no cache entry in the range remains, apart from those filled by
   translation requests sent after the Invalidate Request was taken;
@@ -365,15 +383,18 @@ Descriptors out
        or 3, and those before 4).
 
 The buffer needs write permission when flag bit 1 (``VIRTQ_DESC_F_WRITE``) is
-set and read permission otherwise. A faulted descriptor is delivered like any other,
-so one bad buffer stalls no queue.
+set and read permission otherwise. A buffer crosses its page when the sum of
+address bits ``[11:0]`` and the 32-bit length is more than 4096, so a zero length
+never crosses. A faulted descriptor is delivered like any other, so one bad buffer
+stalls no queue.
 
 The engine raises ``desc_flush_valid`` once for each Invalidate Request, after
 its cache walk and once no descriptor is left in the output path, and holds it
 until ``desc_flush_ready``. The Invalidation Completion leaves after that. A packet
 engine that keeps no translated address can tie ``desc_flush_ready`` high.
 
-Each queue's descriptors leave in ring order, without gaps or repeats, except
+Once offered, a descriptor stays valid and unchanged until it is taken. Each
+queue's descriptors leave in ring order, without gaps or repeats, except
 after a rewind, which repeats descriptors that were fetched and discarded but never
 delivered. Descriptors of different queues may interleave in any order.
 
@@ -465,7 +486,8 @@ Registers
      - ``STATUS``
      - RO
      - ``[5:0]`` ``TRACKER_DEPTH``, ``[8]`` an invalidation is in progress,
-       ``[21:16]`` queued Invalidate Requests
+       ``[21:16]`` Invalidate Requests taken and not yet started (the one in
+       progress is not counted)
    * - ``0x0002``
      - ``DB_DROPS``
      - RO
@@ -495,11 +517,17 @@ Registers
      - ``[15:0]`` fetch index, ``[31:16]`` consumed index, ``[47:32]`` shadow
        index, ``[48]`` enabled, ``[49]`` stopped on an error
 
-Other addresses read as zero and ignore writes. Indices are ``{wrap, offset}``.
+Other addresses read as zero and ignore writes, and bits outside the listed fields
+read as zero. Indices are ``{wrap, offset}``. After a core reset ``Q_BASE`` and
+``Q_CTRL`` read 0, and ``Q_STATUS`` reads 0 apart from the shadow index, which is
+``{1, 0}``.
 
-A write of ``Q_BASE`` is held in the bridge and takes effect with the next write of
-``Q_CTRL`` for the same queue. Reading ``Q_BASE`` returns the queue's programmed
-base. A write of ``Q_CTRL`` programs the queue in this order:
+The engine holds one written ``Q_BASE`` value, with the queue it was written for,
+and only the next ``Q_CTRL`` write for that queue uses it. A ``Q_CTRL`` write for
+another queue keeps that queue's programmed base, so a queue's ``Q_BASE`` and
+``Q_CTRL`` must be written without a ``Q_BASE`` write of another queue between
+them. Reading ``Q_BASE`` returns the queue's programmed base. A write of
+``Q_CTRL`` programs the queue in this order:
 
 1. the queue's pending bit is cleared, and its in-flight reads, staged blocks and
    window translation requests are marked stale (their data is discarded);
@@ -543,8 +571,10 @@ Where requests meet
        started are discarded and fetched again.
    * - Ring programming against traffic on the same queue
      - Programming is carried out between picks, in the order above. Beats of
-       the queue's old reads are discarded. A doorbell that arrives after the
-       ``Q_CTRL`` response applies to the new ring.
+       the queue's old reads are discarded. A doorbell taken between the
+       ``Q_CTRL`` write and its response may apply to the old ring or to the new
+       one. A doorbell that arrives after the ``Q_CTRL`` response applies to the
+       new ring.
    * - An error completion under an invalidation
      - The errored read retires at its ``cpl_last`` beat, which lets the
        invalidation complete. The queue stops at the error beat and is neither

@@ -110,7 +110,7 @@ Each unit is one module in its own file under ``rtl/``.
    * - ``dpe_desc_out``
      - Two-entry 192-bit output slice, consumed index per block
    * - ``dpe_inval``
-     - 32-entry invalidation queue, compares, walks, rewinds, the flush
+     - 33-entry invalidation queue, compares, walks, rewinds, the flush
        handshake and the completion. Also runs queue programming.
    * - ``dpe_req_arb``
      - The non-posted request port (reads, translation requests for windows and
@@ -182,6 +182,17 @@ asked for in cycle 7 of any read of the queue while that window is not held. Whe
 the eight-entry request table is full, a miss drops the pick and sets the queue
 pending again, so it is picked again, and a read goes ahead without asking for the
 next page.
+
+The pick is a round-robin over the 512 pending bits: after each winner, the next
+pending queue in queue order wins, wrapping at 511. To fit one cycle, ``dpe_sched``
+keeps the bits as 16 words of 32 with a registered summary bit each, and the last
+winner as a word pointer, a lane pointer in each word (31 in every word but the
+winner's) and a registered bit in each word that says whether it has pending
+queues above its pointer, which only the winner's word can have. Each word finds
+its first bit above its pointer, or else its lowest, while the word choice takes
+the winner's word again if that bit is set and otherwise the next word with a
+pending queue, all from registers. For example, with queues 221, 229 and 231
+pending, the picks go 221, 229, 231, 221, and each gets a third of the reads.
 
 Two rules keep the pick safe (P1 and P2 in the design review). First, the pick
 skips every queue that has a pick in cycles 4 to 6 or a fetch-index write still
@@ -292,7 +303,7 @@ models of all three macros with plain writes, and every SRAM read is registered
 or reissued after a stall.
 
 The rest of the state is in flops: the 512-bit pending set, the tracker, the
-64-entry block table, the 32-entry invalidation queue (ITag, page and S bit, about
+64-entry block table, the 33-entry invalidation queue (ITag, page and S bit, about
 1,900 bits), the 8-entry translation request table, the output FIFO and the
 output slices.
 
@@ -331,9 +342,10 @@ example, twelve reads issued 16 cycles apart whose latencies fall from 500 to 36
 cycles return 48 beats back to back. The banks then write for 48 cycles, the queue
 empties after 12, and the output would idle for about 36 cycles that it can never
 make up. To avoid this, ``dpe_cpl_intake`` lowers ``cpl_ready`` for one cycle in
-four while a row of the queue is free and complete blocks wait in staging. That
-cycle goes to a staging read, which brings up to 4 descriptors in four
-cycles. The link still gets three beats in four, three times the average rate.
+four while a row of the queue is free and the next beat of the oldest block waits
+in staging behind arriving beats. That cycle goes to a staging read, which brings
+up to 4 descriptors in four cycles. The link still gets three beats in four, three
+times the average rate.
 
 The translation cache is read every cycle at full rate, so a fill or an
 invalidation walk costs one output cycle per access.
@@ -357,12 +369,15 @@ Invalidation
 
 ``ats_ready`` never waits for a read to retire, because the link cannot pass a
 completion ahead of a posted Invalidate Request and a blocked invalidation would
-deadlock the engine. For the same reason the invalidation queue has 32 entries,
-one for each ITag, and the engine advertises an Invalidate Queue Depth of 32
-(encoded as 0). An entry is freed when its completion is taken on ``invc``, so a
-host that keeps to the ITag space never sees ``ats_ready`` fall. With only eight
-entries, a ninth request would stop the link while the first waited for a read
-whose completion was queued behind it.
+deadlock the engine. For the same reason the engine advertises an Invalidate
+Queue Depth of 32 (encoded as 0) and the invalidation queue has 33 entries. An
+entry is freed when its invalidation starts. A host that keeps to the ITag space
+can have all 32 requests waiting while a programming holds the sequencer in its
+drain, and that drain may wait for a Translation Completion queued behind them on
+the same port. ``ats_ready`` therefore stays high with 32 waiting and falls only
+with 33, which such a host never sends. With only eight entries, a ninth request
+would stop the link while the first waited for a read whose completion was queued
+behind it.
 
 Invalidations are processed one at a time, in arrival order.
 
@@ -414,12 +429,18 @@ that beat with ``Q_STATUS[49]`` set. The tag is kept until the read's
 a reused tag would take them as another read's data. Every later read and staged
 block of the stopped queue is discarded, so its descriptors leave without a gap.
 Blocks ahead of the errored read in ring order are still delivered (M1). The
-errored block gets no consumed-index update. If the head-block bypass has
-already sent part of it, the descriptors that left before the error beat stay
-delivered and the rest are dropped. The queue stays stopped until ``Q_CTRL`` is written again.
+errored block gets no consumed-index update. If staging had already sent part
+of it to the output queue when the error beat arrived, that part is still
+delivered and the rest is dropped. The queue stays stopped until ``Q_CTRL`` is written again.
 
 The stop is taken at the error beat, not when staging reaches the block, and it
-holds whatever an invalidation marks stale later (M2). The walk neither rewinds
+holds whatever an invalidation marks stale later (M2). Staging reports each error
+beat to the context engine at once, from a report bit on its block, and an errored
+block leaves staging only once the engine has taken its stop. Until the error bit
+is written the engine names the queue to fetch, which gives up any pick of it, and
+the blocks of reads committed before the stop are made stale when the errored
+block leaves. Reports and errored blocks wait through a walk, so the walk finds
+every stop that is not yet written. The walk neither rewinds
 nor wakes a stopped queue, and a block cut short by an error does not count as
 started in step 1. Otherwise the walk could mark the errored block stale, staging
 would free it without stopping the queue, and the rewind would fetch again
@@ -441,7 +462,8 @@ A write of ``Q_CTRL`` programs a queue by purging its old state first. Otherwise
 an old window would still hit (its page number is relative to the ring), an old
 read could be delivered as a descriptor of the new ring, and a late fill could
 wake the queue before its first doorbell. ``dpe_inval`` runs the sequence between
-invalidations:
+invalidations, and a programming waits for the invalidation in progress and at
+most one more:
 
 1. Picks are held and untagged picks cancelled, as in step 1 above, and the
    output path drains, so no consumed-index update of the old ring is left.
