@@ -409,7 +409,7 @@
 +        end
 +      end
 +      log_reads = 0;
-+      $display("FIGURE %0d reads and %0.3f descriptors a cycle over %0d cycles", read_log.size(),
++      $display("pick: %0d reads and %0.3f descriptors a cycle over %0d cycles", read_log.size(),
 +               real'(model.delivered_total - delivered) / real'(length), length);
 +    endtask
 +
@@ -438,7 +438,7 @@
 +        reads[read_log[i].ring.queue]++;
 +      total = read_log.size();
 +      foreach (queues[i])
-+        $display("FIGURE pick_share_queue_%0d %0.1f%% (%0d of %0d reads)", queues[i],
++        $display("pick_share: queue %0d got %0.1f%% of the reads (%0d of %0d)", queues[i],
 +                 100.0 * real'(reads[queues[i]]) / real'(total), reads[queues[i]], total);
 +      if (dry_count != 0)
 +        bench_fail($sformatf("a queue had nothing to fetch in %0d queue-cycles, so the share is not measured", dry_count));
@@ -490,7 +490,7 @@
 +        if (longest[queues[i]] > worst)
 +          worst = longest[queues[i]];
 +      end
-+      $display("FIGURE %s_longest_wait_reads %0d (queue:reads%s) over %0d reads", step, worst, list, read_log.size());
++      $display("pick_staging_full: %s, longest wait %0d reads (queue:reads%s) over %0d reads", step, worst, list, read_log.size());
 +      if (read_log.size() < 500)
 +        bench_fail($sformatf("%s: only %0d reads logged", step, read_log.size()));
 +      foreach (queues[i])
