@@ -19,6 +19,94 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set routability [expr {$::env(PLACE_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -skip_initial_place -density $::env(PLACE_DENSITY)
 
+# Clock gates enabled from an input port
+#
+# Once the tree is built, a clock gate hangs near its root, about 250 ps ahead of the mean
+# register arrival that the port budgets count from, so a gate enable fed from an input port has
+# only about 120 ps for its wires and logic at 909 ps. Placement sees ideal clocks and puts such a
+# gate with the logic before it where its other loads and inputs pull (u_desc_out's head gate
+# stood 100 um from desc_ready). Each one moves next to its port here, with the cells between,
+# and legalization finds them rows there.
+set port_gate_levels $::env(PLACE_PORT_GATE_LEVELS)
+
+proc input_port_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+proc logic_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      return ""
+    }
+    return [$iterm getInst]
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  # Timing-driven placement may have buffered the port already, so buffers and inverters on the
+  # way count as no level. Only the cells on the path from the port to the gate move.
+  set cone {}
+  set port ""
+  set seen {}
+  set nets [list [list [[$gate findITerm ENA] getNet] 0 {}]]
+  while {[llength $nets] && $port eq ""} {
+    set nets [lassign $nets entry]
+    lassign $entry net level path
+    if {$net eq "NULL"} {
+      continue
+    }
+    set port [input_port_of $net]
+    if {$port ne ""} {
+      set cone $path
+      break
+    }
+    set driver [logic_driver_of $net]
+    if {$driver eq "" || [dict exists $seen [$driver getName]]} {
+      continue
+    }
+    dict set seen [$driver getName] 1
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      incr level
+    }
+    if {$level > $port_gate_levels} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend nets [list [$iterm getNet] $level [concat $path [list $driver]]]
+      }
+    }
+  }
+  if {$port eq ""} {
+    continue
+  }
+  set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  foreach inst [concat [list $gate] $cone] {
+    $inst setLocation $x $y
+  }
+  puts "place: [$gate getName] and [llength $cone] cells of its enable moved to [$port getName]"
+  incr moved
+}
+puts "place: $moved clock gates moved to their enabling input ports"
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

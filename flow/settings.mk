@@ -55,6 +55,9 @@ PLACE_ROUTABILITY_DRIVEN = 1
 PLACE_REPAIR_TIMING = 1
 PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
 PLACE_REPORT_PATHS = 20
+# Logic levels between an input port and a clock gate's enable within which the gate is moved to
+# the port (flow/place.tcl)
+PLACE_PORT_GATE_LEVELS = 2
 
 # clock tree
 CTS_WIRE_LAYER = M5
