@@ -769,7 +769,6 @@ module dpe #(
     .err_queue         (err_queue),
     .err_ready         (err_ready),
     .inv_hold          (hold),
-    .inv_exclusive     (exclusive),
     .inv_drained       (inv_drained),
     .inv_cmp           (inv_cmp),
     .inv_page          (inv_page),

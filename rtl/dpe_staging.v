@@ -33,7 +33,6 @@ module dpe_staging (
   input          err_ready,
 
   input          inv_hold,
-  input          inv_exclusive,
   output reg     inv_drained,
   input          inv_cmp,
   input  [51:0]  inv_page,
@@ -141,9 +140,9 @@ module dpe_staging (
   wire bypass = beat_valid & ~beat_error & (beat_block == head) & (beat_number == head_beat) & head_open & row_room & ~read_pending;
   wire read_issue = ~beat_valid & head_open & head_beat_ready & row_room;
   wire push_beat = bypass | read_issue;
-  // An errored block stays in the table until its stop has been taken, and through the walk of
-  // an invalidation, so that the walk sees its queue as stopped.
-  wire discard_error = head_error & ~head_report & ~err_valid & ~inv_exclusive;
+  // An errored block stays in the table until its stop has been taken, so that the walk of an
+  // invalidation sees its queue as stopped.
+  wire discard_error = head_error & ~head_report & ~err_valid;
   wire discard_stale = ~head_error & head_stale & ~head_started;
   wire discard = head_valid & head_done & (discard_error | discard_stale);
   wire error_drop = discard & head_error & ~head_purged;
@@ -180,8 +179,9 @@ module dpe_staging (
     end
   end
 
-  // Error reports, lowest table entry first. They wait through a walk or a purge, so that a
-  // purged block's report is dropped and the walk finds the rest in the table.
+  // Error reports, lowest table entry first. They wait while an invalidation or a programming
+  // holds the engine, so that every report sent before has been written when its drain ends, a
+  // purge drops the reports of the purged blocks and the walk finds the rest in the table.
   reg  [63:0] report_below;
   integer     step;
 
@@ -192,7 +192,7 @@ module dpe_staging (
   end
 
   wire [63:0] report_pick = block_report & ~report_below;
-  wire        report_send = (|block_report) & ~inv_exclusive & (~err_valid | err_ready);
+  wire        report_send = (|block_report) & ~inv_hold & (~err_valid | err_ready);
   reg  [8:0]  report_queue;
   integer     candidate;
 
@@ -305,7 +305,7 @@ module dpe_staging (
       inv_qcheck_hit1 <= inv_qcheck_valid & (|check_hit1);
       inv_qstop_hit0 <= inv_qcheck_valid & (|stop_hit0);
       inv_qstop_hit1 <= inv_qcheck_valid & (|stop_hit1);
-      inv_drained <= inv_hold & ~head_started & ~(|row_valid) & ~read_pending & ~err_valid & xlate_idle & out_idle;
+      inv_drained <= inv_hold & ~(head_started & ~head_error) & ~(|row_valid) & ~read_pending & ~err_valid & xlate_idle & out_idle;
     end
   end
 
