@@ -74,7 +74,7 @@
       "+test=bunched",
       "+test=inval,unaffected,unaffected_held,window_kept,walk_fill",
       "+test=invq,window_stale,inval_programming",
-      "+test=errors,error_stop,error_gap,error_inval",
+      "+test=errors,error_stop,error_gap,error_inval,error_burst,error_program",
       "+test=backpressure,held_table",
       "+test=program,held_program,program_fill",
       "+test=resets,reset_edge,reset_fields",

@@ -76,7 +76,7 @@
       - 32 Invalidate Requests outstanding while the first waits for a held stale
         read, checking that all are taken, ``STATUS``, and the order of the 32
         completions (S3). Then ``window_stale`` holds queue 8's request for ring
-@@ -257,14 +279,33 @@
+@@ -257,14 +279,42 @@
         after the take, or after the completion. Page 1 must be asked for a
         second time and read through the answer to that request. The queue is then
         programmed again with its request held, and a range that holds the old
@@ -87,7 +87,7 @@
 +       programmed and 32 Invalidate Requests on ITags 0 to 31 arrive ahead of it:
 +       ``ats_ready`` must stay high, the completion be taken, the programming end
 +       and all 32 Invalidation Completions leave.
-+   * - ``+test=errors,error_stop,error_gap,error_inval``
++   * - ``+test=errors,error_stop,error_gap,error_inval,error_burst,error_program``
       - Error completions in mid-traffic: on the last beat, on the first beat
         ending the read, and on the first beat with the rest 50 cycles later
         (R6, S6). An errored read returned after later good reads (M1), an error
@@ -109,7 +109,16 @@
 +       sends an Invalidate Request of the ring page 0 to 300 cycles after an
 +       error beat, and then invalidates the first ring page of a stopped, drained
 +       queue. No read may follow the request, and the fetch index must stay
-+       where it was.
++       where it was. ``error_burst`` holds the read of positions 16 to 31 of ten
++       queues at the link and returns their error beats in consecutive cycles,
++       then 2 and 3 cycles apart, then interleaved, among the beats of four busy
++       queues. Each of the ten must read as stopped at once, send no read after
++       its beat and deliver positions 0 to 15 alone. ``error_program`` programs
++       queue 210 again while its four old reads and one read of each of three
++       other queues wait at the link, all ending in error beats, and releases
++       the seven beats close together at 20 cycles before to 60 cycles after
++       the ``Q_CTRL`` flit, one offset a round. After the response the new ring
++       must deliver and ``Q_STATUS[49]`` must read 0.
     * - ``+test=backpressure,held_table``
       - Random one-cycle drops of ``desc_ready``, ``req_ready`` and
         ``invc_ready``, a slow flush, random latency and interleaving, with
@@ -230,13 +239,15 @@
      // ------------------------------------------------------------------- dispatch
  
      task automatic run_one_test(input string name);
-@@ -2116,6 +2119,14 @@
+@@ -2116,6 +2119,16 @@
          "window_kept": test_window_kept();
          "window_stale": test_window_stale();
          "walk_fill": test_walk_fill();
 +        "error_stop": test_error_stop();
 +        "error_gap": test_error_gap();
 +        "error_inval": test_error_inval();
++        "error_burst": test_error_burst();
++        "error_program": test_error_program();
 +        "inval_programming": test_inval_programming();
 +        "window_range": test_window_range();
 +        "buffer_range": test_buffer_range();
@@ -538,7 +549,7 @@
 +
 --- a/tb/dpe_tb_tests_stop.svh
 +++ b/tb/dpe_tb_tests_stop.svh
-@@ -0,0 +1,349 @@
+@@ -0,0 +1,567 @@
 +    // ------------------------------------------------------- stops on an error beat
 +
 +    // Reads that the engine may still send after an error beat, picked before it
@@ -888,3 +899,221 @@
 +      check_counters();
 +    endtask
 +
++    // Ten queues each have a read held at the link that ends in an error beat, and the link
++    // returns those beats one a cycle, then 2 or 3 cycles apart, then interleaved at random,
++    // among the beats of four busy queues. Each errored queue must stop at its beat, send no
++    // read after it, deliver its first read alone and ignore later doorbells, while the busy
++    // queues go on.
++    task automatic test_error_burst();
++      int queues[10] = '{170, 171, 172, 173, 174, 176, 179, 181, 186, 187};
++      int busy_queues[4] = '{190, 191, 196, 203};
++      int gaps[4] = '{1, 2, 3, 1};
++      link_plan error_plans[10];
++      dpe_ring rings[10];
++      bit [63:0] status;
++      longint release_cycle;
++      longint first_beat;
++      longint last_beat;
++
++      start_bench();
++      make_buffer_pool(64'h250_0000, 16, 1);
++      foreach (busy_queues[i])
++        setup_queue(busy_queues[i], 1024, 'h10 * i);
++      auto_chunk = 8;
++      auto_depth = 32;
++
++      foreach (gaps[round]) begin
++        latency_min = 100;
++        latency_max = 300;
++        interleave = round == 3;
++        foreach (queues[i]) begin
++          setup_queue(queues[i], 256, 'h10 * i);
++          rings[i] = model.current[queues[i]];
++        end
++        foreach (busy_queues[i])
++          auto_post[busy_queues[i]] = 1;
++        cycles(400);
++
++        // the read of positions 16 to 31 of each queue waits at the link
++        read_log.delete();
++        log_reads = 1;
++        foreach (queues[i]) begin
++          error_plans[i] = add_plan(queues[i], 16, 0, 1, 0, 1);
++          void'(post(queues[i], 48));
++        end
++        foreach (queues[i])
++          wait_plan(error_plans[i], 3000, $sformatf("round %0d: errored read of queue %0d", round, queues[i]));
++
++        // released while the reads around them are still at the link
++        cycles(20);
++        release_cycle = cycle;
++        foreach (queues[i]) begin
++          error_plans[i].matched.hold = 0;
++          if (gaps[round] == 1)
++            error_plans[i].matched.ready = release_cycle - 1000 + i;
++          else
++            error_plans[i].matched.ready = release_cycle + 1 + gaps[round] * i;
++        end
++        foreach (queues[i])
++          wait_error_beat(error_plans[i], 2000, $sformatf("round %0d: error beat of queue %0d", round, queues[i]));
++        first_beat = error_plans[0].matched.error_taken;
++        last_beat = first_beat;
++        foreach (queues[i]) begin
++          if (error_plans[i].matched.error_taken < first_beat)
++            first_beat = error_plans[i].matched.error_taken;
++          if (error_plans[i].matched.error_taken > last_beat)
++            last_beat = error_plans[i].matched.error_taken;
++        end
++        $display("error_burst round %0d: 10 error beats from cycle %0d to %0d", round, first_beat, last_beat);
++
++        // every stop shows at once, and later doorbells are ignored
++        foreach (queues[i]) begin
++          read_queue_status(queues[i], status);
++          if (!status[49])
++            bench_fail($sformatf("round %0d: Q_STATUS of queue %0d reads %h after its error beat at cycle %0d, not stopped",
++                                 round, queues[i], status, error_plans[i].matched.error_taken));
++        end
++        foreach (queues[i])
++          void'(post(queues[i], 32));
++        cycles(1500);
++        auto_post.delete();
++        wait_quiet(20000, $sformatf("round %0d: after the error beats", round));
++        log_reads = 0;
++
++        foreach (queues[i]) begin
++          check_reads_after(rings[i], error_plans[i].matched.error_taken + STOP_SLACK,
++                            $sformatf("round %0d: its error beat at cycle %0d", round, error_plans[i].matched.error_taken));
++          if (rings[i].delivered != 16)
++            bench_fail($sformatf("round %0d: queue %0d delivered %0d descriptors, 16 expected ahead of its errored read",
++                                 round, queues[i], rings[i].delivered));
++          check_queue(queues[i]);
++        end
++        foreach (busy_queues[i])
++          check_queue(busy_queues[i]);
++      end
++      check_counters();
++    endtask
++
++    // Queue 210 has four reads of its old ring held at the link, each to end in an error beat,
++    // and three other queues one such read each. Queue 210 is programmed again, and the seven
++    // beats leave at a sweep of offsets from the Q_CTRL flit, one cycle a round. Queue 210's
++    // beats come one a cycle after the others', two cycles apart between the others', or one a
++    // cycle ahead of them, so that stops are on their way to the context when the programming
++    // starts. After the response the new ring must deliver and not read as stopped, and the
++    // other queues must stop.
++    task automatic test_error_program();
++      int q;
++      int others[3] = '{211, 214, 219};
++      int positions[4] = '{0, 16, 32, 48};
++      int first_offset;
++      int last_offset;
++      int offset;
++      int pattern;
++      int waited;
++      link_plan old_plans[4];
++      link_plan other_plans[3];
++      longint pushed;
++      longint sent_before;
++      longint beats[7];
++      longint earliest;
++      longint latest;
++      dpe_ring ring;
++      bit [63:0] status;
++      bit done;
++      string where;
++
++      start_bench();
++      make_buffer_pool(64'h260_0000, 8, 1);
++      q = 210;
++      first_offset = -20;
++      last_offset = 60;
++      earliest = 0;
++      latest = 0;
++      for (int round = 0; round <= last_offset - first_offset; round++) begin
++        offset = first_offset + round;
++        pattern = round % 3;
++        where = $sformatf("offset %0d", offset);
++        latency_min = 60;
++        latency_max = 60;
++        setup_queue(q, 256, 0);
++        foreach (others[i])
++          setup_queue(others[i], 256, 'h10 * i);
++
++        // every read of the old ring and one read of each other queue wait at the link
++        foreach (positions[i])
++          old_plans[i] = add_plan(q, positions[i], 0, 1, 0, 1);
++        foreach (others[i])
++          other_plans[i] = add_plan(others[i], 0, 0, 1, 0, 1);
++        void'(post(q, 64));
++        foreach (others[i])
++          void'(post(others[i], 16));
++        foreach (old_plans[i])
++          wait_plan(old_plans[i], 3000, {where, ": old read held"});
++        foreach (other_plans[i])
++          wait_plan(other_plans[i], 3000, {where, ": other read held"});
++
++        // The Q_CTRL flit is kept back for ten ring cycles once queued, so that beats can be
++        // timed ahead of it as well as after it.
++        sent_before = program_sent_cycle;
++        fork
++          program_queue(q, 256, 'h40, 1, done);
++          begin
++            while (!(ring_tx.size() != 0 && ring_tx[0].action == ACTION_PROGRAM) && program_sent_cycle == sent_before)
++              cycles(1);
++            ring_gap = 10;
++            pushed = cycle;
++            for (int i = 0; i < 7; i++) begin
++              link_read read;
++              longint due;
++              case (pattern)
++                0: due = i < 4 ? i : i - 7;
++                1: due = i < 4 ? 2 * i : 2 * i - 7;
++                default: due = i;
++              endcase
++              read = i < 4 ? old_plans[i].matched : other_plans[i - 4].matched;
++              read.hold = 0;
++              read.ready = pushed + 42 + offset + due;
++            end
++          end
++        join
++        if (!done)
++          end_test({where, ": programming"}, "no response to the Q_CTRL write");
++
++        foreach (old_plans[i])
++          wait_error_beat(old_plans[i], 2000, {where, ": old error beat"});
++        foreach (other_plans[i])
++          wait_error_beat(other_plans[i], 2000, {where, ": other error beat"});
++        foreach (old_plans[i])
++          beats[i] = old_plans[i].matched.error_taken - program_sent_cycle;
++        foreach (other_plans[i])
++          beats[4 + i] = other_plans[i].matched.error_taken - program_sent_cycle;
++        if (round == 0 || beats[0] < earliest)
++          earliest = beats[0];
++        if (round == 0 || beats[0] > latest)
++          latest = beats[0];
++        if ($test$plusargs("trace"))
++          $display("error_program: %s pattern %0d, Q_CTRL flit at cycle %0d, beats at %0d %0d %0d %0d, others %0d %0d %0d",
++                   where, pattern, program_sent_cycle, beats[0], beats[1], beats[2], beats[3], beats[4], beats[5], beats[6]);
++
++        // the new ring runs, whatever its old reads returned
++        ring = model.current[q];
++        void'(post(q, 64));
++        waited = 0;
++        while (ring.delivered < 64 && waited < 3000) begin
++          cycles(1);
++          waited++;
++        end
++        read_queue_status(q, status);
++        if (ring.delivered < 64 || status[49]) begin
++          bench_fail($sformatf("%s: queue %0d delivered %0d of 64 descriptors of its new ring, Q_STATUS %h, old error beats at %0d %0d %0d %0d cycles from the Q_CTRL flit",
++                               where, q, ring.delivered, status, beats[0], beats[1], beats[2], beats[3]));
++          setup_queue(q, 256, 0);
++        end
++        wait_quiet(5000, {where, ": after the programming"});
++        check_queue(q);
++        foreach (others[i])
++          check_queue(others[i]);
++      end
++      $display("error_program: the first old error beat came %0d to %0d cycles after the Q_CTRL flit", earliest, latest);
++      check_counters();
++    endtask

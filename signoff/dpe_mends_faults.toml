@@ -35,3 +35,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/pick_one_block.patch"
 fails = "bench"
+
+# Error reports are sent while a programming drains
+[[fault]]
+patch = "tests/faults/report_in_drain.patch"
+fails = "bench"
