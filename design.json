@@ -70,11 +70,11 @@
       "+test=workload",
       "+test=cold,cache,cache_burst,window_range,buffer_range",
       "+test=rings",
-      "+test=neighbours,sweep,pick_share,pick_staging_full",
+      "+test=neighbours,sweep,pick_share,pick_staging_full,pick_order",
       "+test=bunched",
       "+test=inval,unaffected,unaffected_held,window_kept,walk_fill",
       "+test=invq,window_stale,inval_programming",
-      "+test=errors,error_stop,error_gap,error_inval,error_burst,error_program",
+      "+test=errors,error_stop,error_gap,error_inval,error_burst,error_program,error_program_entries",
       "+test=backpressure,held_table",
       "+test=program,held_program,program_fill",
       "+test=resets,reset_edge,reset_fields",
