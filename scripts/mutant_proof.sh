@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Proves a surviving mutant equal to the RTL at the ports of a unit that contains it, or shows the
-# difference. Usage: scripts/mutant_proof.sh NAME, with NAME one of 17, 24, 17-b0.
+# difference. Usage: scripts/mutant_proof.sh NAME, with NAME one of 17, 27, 17-b0.
 # Exit as the checker's: 0 equivalent, 1 not equivalent (trace.vcd), 2 no answer, 3 and up a fault.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 source tools/mutant_tools.sh
 
-name=${1:?usage: $0 NAME (17, 24, 17-b0)}
+name=${1:?usage: $0 NAME (17, 27, 17-b0)}
 
 # Each mutant: the file, one sed edit that carries it, and the unit to compare.
 # The init unit is the reset synchronizer of clk, both initialization walks and the busy terms
@@ -21,7 +21,7 @@ case $name in
     file=rtl/dpe.v
     edit="87s/~(a_init_done & b_init_done)/~(a_init_done \& 1'b0)/"
     unit=init ;;
-  24)
+  27)
     # page_cut7 reads as 1 wherever it is used: its one reader is crossed7
     file=rtl/dpe_fetch.v
     edit="/wire *crossed7 *=/s/: page_cut7;/: 1'b1;/"
