@@ -326,7 +326,8 @@ gates' test enable is an RTL change after the freeze, made for R18.
      - The integration notes (Port budgets) and ``signoff/dpe_common.toml``
      - Fixed in 1.1
    * - R25
-     - Mutants 17 and 24 were judged equivalent at the ports by reading only.
+     - Mutants 17 and 24 (27 in the draw of release 1.4) were judged equivalent
+       at the ports by reading only.
      - Minor
      - 17 proved equivalent by the equivalence checker at the ports of its unit
        (the core reset synchronizer, both initialization walks and the busy
@@ -570,9 +571,10 @@ Defects found after release 1.3
 
 The RTL of release 1.3 was simulated with legal input and its ports compared with
 the interface specification, the plan, the requirements and ATS. The defects below
-were in every revision, since they lay in the RTL that all of them share. Each is
-mended in the RTL, has a directed test that fails on the release 1.3 RTL, and a
-project fault that brings it back.
+were in every revision, since they lay in the RTL that all of them share. R40 was
+found by a test written for the mends of R33 to R35, and the release 1.3 RTL fails
+that test too. Each is mended in the RTL, has a directed test that fails on the
+release 1.3 RTL, and a project fault that brings it back.
 
 .. list-table::
    :header-rows: 1
@@ -657,6 +659,19 @@ project fault that brings it back.
      - The queue holds 33 entries, so all 32 ITags can wait with ``ats_ready``
        high.
      - ``inval_programming``; fault ``invalidate_queue_32``
+     - Fixed
+   * - R40
+     - A queue is programmed again while its old reads end in error beats 20 to 22
+       cycles after the ``Q_CTRL`` flit. A report leaves staging in the cycle before
+       the drain is judged complete, which the registered drain flag does not
+       see, the context engine takes it and writes the error bit into the new
+       context after the purge, and the new ring stays stopped.
+     - Serious
+     - Staging sends no error report while an invalidation or a programming holds
+       the engine, so every report sent before is written when the drain ends,
+       and the purge drops the reports of the purged blocks. An errored head block
+       does not count as started for the drain.
+     - ``error_program``, ``error_program_entries``; fault ``report_in_drain``
      - Fixed
 
 Protocol models

@@ -571,7 +571,8 @@ Where requests meet
        started are discarded and fetched again.
    * - Ring programming against traffic on the same queue
      - Programming is carried out between picks, in the order above. Beats of
-       the queue's old reads are discarded. A doorbell taken between the
+       the queue's old reads are discarded, and an error beat on one of them
+       never stops the new ring. A doorbell taken between the
        ``Q_CTRL`` write and its response may apply to the old ring or to the new
        one. A doorbell that arrives after the ``Q_CTRL`` response applies to the
        new ring.
