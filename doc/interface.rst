@@ -189,7 +189,10 @@ of the same read can never be taken for a new read.
 After an error beat the queue delivers no descriptor from that read or from any
 later read, and it stops (``Q_STATUS[49]``). The stop is taken at the beat: no
 read of the queue is requested later than 8 cycles after the beat is taken, and
-a ``Q_STATUS`` read requested after the beat shows the stop. An error beat on a read that an
+a ``Q_STATUS`` read requested after the beat shows the stop. A beat that arrives
+while an invalidation or a programming holds the engine stops the queue when the
+hold ends, and a read of the queue picked in the few cycles before the stop takes
+effect is requested but its data is dropped. An error beat on a read that an
 invalidation has already marked stale stops the queue as well. Blocks ahead of the
 errored read in ring order are still delivered. When the error cuts a block short,
 the descriptors of the block that had been sent to the output queue when the error
