@@ -1007,6 +1007,27 @@ to the ECO's budgets (``FUNC_SDC`` is the ECO's functional constraints), which a
 the tighter of the two, while each revision signs off at its own. The ECO then
 moves only the pins and their wires, plus the few cells that its repair resizes.
 
+Release 1.4: the ports mended, every revision laid out again
+------------------------------------------------------------
+
+Four faults at the ports were found in every revision after release 1.3 (the
+design review, R33 to R40): the error stop came late and could let a read through,
+an invalidation rewound a stopped queue, an S range in a Translation Completion
+gave the wrong page, the pick shared its turns by word and let picks race for
+staging blocks, and ``ats_ready`` fell with 32 Invalidate Requests behind a
+programming. They are mended in the RTL as the sections above describe, and
+``rtl/`` also holds the changes that releases 1.1 and 1.3 made as patches. Since
+the changes reach staging, the invalidation engine, the pick and fetch, they are
+laid out, not patched: ``dpe`` and its I/O ECO ``dpe-eco``, ``dpe-1100`` and
+``dpe-1100-spare`` go through synthesis and every layout stage again, with the
+outline, macros' groups, pins, budgets and settings of release 1.3. One placement
+step is new: a clock gate whose enable an input port reaches within two logic
+levels is placed next to that port, since after the tree is built the gate hangs
+near the root, about 300 ps ahead of the mean register arrival that the port
+budgets count from. The ECO revisions of releases 1.1 and 1.3 are not delivered
+any more. The sections below describe how those releases were made, and their
+flows run at commit aed2088.
+
 Release 1.1: functional ECO
 ---------------------------
 
