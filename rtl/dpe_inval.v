@@ -175,7 +175,15 @@ module dpe_inval (
   reg [51:0] current_address;
   reg        current_size;
 
-  wire [57:0] head = entry_data[read_pointer];
+  reg  [57:0] head;
+  integer     slot;
+
+  always @(*) begin
+    head = 58'd0;
+    for (slot = 0; slot <= 32; slot = slot + 1)
+      if (read_pointer == slot)
+        head = entry_data[slot];
+  end
   wire [51:0] size_mask = current_address ^ (current_address + 52'd1);
 
   always @(posedge clk) begin
