@@ -184,6 +184,7 @@ module dpe_inval (
       if (read_pointer == slot)
         head = entry_data[slot];
   end
+
   wire [51:0] size_mask = current_address ^ (current_address + 52'd1);
 
   always @(posedge clk) begin
