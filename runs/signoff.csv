@@ -3,19 +3,19 @@ dpe,bench_bunched_descriptors_per_cycle,1
 dpe,bench_cpl_to_desc_cycles,7
 dpe,bench_db_to_req_cycles,8
 dpe,bench_descriptors_per_cycle,1
-dpe,cell_area_um2,13616.3
+dpe,cell_area_um2,14127.9
 dpe,core_area_um2,63060.7
 dpe,die_area_um2,64172.9
-dpe,excepted_endpoints,4016
+dpe,excepted_endpoints,4206
 dpe,exceptions,20
-dpe,hold_slack_ns,0.006416
+dpe,hold_slack_ns,0.006836
 dpe,max_delays_ns,11
 dpe,period_ns,1
-dpe,power_mw,140.978
-dpe,setup_slack_ns,0.049957
-dpe,synth_cells,75016
-dpe,timed_endpoints,78455
-dpe,wire_length_um,924566
+dpe,power_mw,140.842
+dpe,setup_slack_ns,0.024061
+dpe,synth_cells,79513
+dpe,timed_endpoints,79064
+dpe,wire_length_um,970629
 dpe-1100,bench_bunched_descriptors_per_cycle,1
 dpe-1100,bench_cpl_to_desc_cycles,7
 dpe-1100,bench_db_to_req_cycles,8
@@ -71,19 +71,19 @@ dpe-eco,bench_bunched_descriptors_per_cycle,1
 dpe-eco,bench_cpl_to_desc_cycles,7
 dpe-eco,bench_db_to_req_cycles,8
 dpe-eco,bench_descriptors_per_cycle,1
-dpe-eco,cell_area_um2,13616.3
+dpe-eco,cell_area_um2,14127.9
 dpe-eco,core_area_um2,63060.7
 dpe-eco,die_area_um2,64172.9
-dpe-eco,excepted_endpoints,4016
+dpe-eco,excepted_endpoints,4206
 dpe-eco,exceptions,20
-dpe-eco,hold_slack_ns,0.006416
+dpe-eco,hold_slack_ns,0.006743
 dpe-eco,max_delays_ns,11
 dpe-eco,period_ns,1
-dpe-eco,power_mw,140.984
-dpe-eco,setup_slack_ns,0.041011
-dpe-eco,synth_cells,75016
-dpe-eco,timed_endpoints,78455
-dpe-eco,wire_length_um,927101
+dpe-eco,power_mw,140.855
+dpe-eco,setup_slack_ns,0.024061
+dpe-eco,synth_cells,79513
+dpe-eco,timed_endpoints,79064
+dpe-eco,wire_length_um,974796
 dpe-eco-fix,bench_bunched_descriptors_per_cycle,1
 dpe-eco-fix,bench_cpl_to_desc_cycles,7
 dpe-eco-fix,bench_db_to_req_cycles,8
