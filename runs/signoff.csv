@@ -23,7 +23,7 @@ dpe-1100,bench_descriptors_per_cycle,1
 dpe-1100,cell_area_um2,14183.5
 dpe-1100,core_area_um2,63060.7
 dpe-1100,die_area_um2,64172.9
-dpe-1100,excepted_endpoints,4038
+dpe-1100,excepted_endpoints,4206
 dpe-1100,exceptions,20
 dpe-1100,hold_slack_ns,0.006497
 dpe-1100,max_delays_ns,11.909
@@ -31,7 +31,7 @@ dpe-1100,period_ns,0.909
 dpe-1100,power_mw,154.851
 dpe-1100,setup_slack_ns,0.027329
 dpe-1100,synth_cells,79470
-dpe-1100,timed_endpoints,78454
+dpe-1100,timed_endpoints,79064
 dpe-1100,wire_length_um,979485
 dpe-1100-metal,bench_bunched_descriptors_per_cycle,1
 dpe-1100-metal,bench_cpl_to_desc_cycles,7
@@ -57,7 +57,7 @@ dpe-1100-spare,bench_descriptors_per_cycle,1
 dpe-1100-spare,cell_area_um2,14598.7
 dpe-1100-spare,core_area_um2,63060.7
 dpe-1100-spare,die_area_um2,64172.9
-dpe-1100-spare,excepted_endpoints,4038
+dpe-1100-spare,excepted_endpoints,4206
 dpe-1100-spare,exceptions,20
 dpe-1100-spare,hold_slack_ns,0.011605
 dpe-1100-spare,max_delays_ns,11.909
@@ -65,7 +65,7 @@ dpe-1100-spare,period_ns,0.909
 dpe-1100-spare,power_mw,155.075
 dpe-1100-spare,setup_slack_ns,0.025329
 dpe-1100-spare,synth_cells,79470
-dpe-1100-spare,timed_endpoints,78454
+dpe-1100-spare,timed_endpoints,79064
 dpe-1100-spare,wire_length_um,997792
 dpe-eco,bench_bunched_descriptors_per_cycle,1
 dpe-eco,bench_cpl_to_desc_cycles,7
