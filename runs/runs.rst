@@ -504,3 +504,83 @@ this folder.
      - 0 (sign-off routing check)
      - 61 spares used, no cell added, removed, moved or resized
      - 14,045 cells, 55.8% of free area
+   * - ``p1`` layouts 1 to 5 and record, ``dpe``
+     - e8856d0 (layout 5; layouts 1 to 4 from 643569f to 9979828)
+     - detailed route, fill, GDS; record run (9 checks, ``--record --only``)
+     - +24.1 (sign-off record run)
+     - 0
+     - +6.8 (sign-off record run)
+     - \- (not read)
+     - 0 (sign-off routing check)
+     - 79,513 synthesized
+     - 14,128 cells, 56.1% of free area
+   * - ``p1`` ``dpe-eco``
+     - as the ``p1`` ``dpe`` row
+     - I/O ECO to GDS; record run (9 checks)
+     - +24.1 (sign-off record run)
+     - 0
+     - +6.7 (sign-off record run)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances changed; 196 pins moved
+     - 14,128 cells, 56.1% of free area
+   * - ``p1`` ``dpe-1100``
+     - as the ``p1`` ``dpe`` row
+     - detailed route, fill, GDS; record runs (5 checks at ``-j 2``, then 3 audit checks at ``-j 1``; a first record run lost its router to the out-of-memory killer)
+     - +27.3 (sign-off record run)
+     - 0
+     - +6.5 (sign-off record run)
+     - \-
+     - 0 (sign-off routing check)
+     - 79,470 synthesized
+     - 14,183 cells
+   * - ``p1`` ``dpe-1100-spare``
+     - as the ``p1`` ``dpe`` row
+     - detailed route, fill, GDS; record runs as ``dpe-1100``; own checks: clock skew 45.7 ps over 45, utilization 57.9% over 57%
+     - +25.3 (sign-off record run)
+     - 0
+     - +11.6 (sign-off record run)
+     - \-
+     - 0 (sign-off routing check)
+     - 79,470 synthesized, 2,256 spares, 1,909 hold buffers
+     - 14,599 cells, 57.9% of free area (56.9% without the fabric)
+   * - ``p2`` release 1.4, ``dpe``
+     - layouts of ``p1``, ``make signoff-run-base SIGNOFF_ARGS=--release`` (``-j 4``)
+     - whole sign-off with the release bars PASS (30 checks, 30 faults caught, record 19 of 19 compared); own checks passed
+     - +24.1 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 96,256 standard cells, 3.5% SLVT
+     - 14,128 cells, 56.1% of free area
+   * - ``p2`` release 1.4, ``dpe-eco``
+     - as the ``p2`` ``dpe`` row (``-j 4``, after a first run at ``-j 3`` lost its driver to the out-of-memory killer)
+     - whole sign-off with the release bars PASS (30 checks, frozen 5 of 5, record 19 of 19 compared); own checks passed
+     - +24.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances changed; 196 pins moved
+     - 14,128 cells, 56.1% of free area
+   * - ``p2`` release 1.4, ``dpe-1100``
+     - as the ``p2`` ``dpe`` row (``-j 3``)
+     - whole sign-off with the release bars PASS (30 checks, 10 faults caught, record 19 of 19 compared); own checks passed but the clock check (skew 46.3 ps, over 45)
+     - +27.3 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 96,661 standard cells, 7.5% SLVT
+     - 14,183 cells, 56.3% of free area
+   * - ``p2`` release 1.4, ``dpe-1100-spare``
+     - as the ``p2`` ``dpe`` row (``-j 3``)
+     - stopped after its crossings check, when three sign-off runs side by side outgrew the machine's 47 GB: the out-of-memory killer ended its driver, which had been marked as the one to end first so that the other two could finish; a second run started at 16:30 on its own
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
