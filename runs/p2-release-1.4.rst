@@ -37,7 +37,7 @@ twice, and the out-of-memory killer ended the driver of a sign-off run each time
      - not ended within the session (see the README)
      - +25.3 / +11.6 ps (record runs)
 
-From the ``dpe`` run:
+From the ``dpe`` run (lines shortened):
 
 .. code-block:: text
 
