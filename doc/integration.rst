@@ -33,9 +33,7 @@ same pins:
      - ``build/dpe_1100_spare/views/``
 
 Figures below come from the release run p2 (sign-off) and the project's own checks
-on the same layouts, unless a row names another run. The release sign-off of
-``dpe-1100-spare`` did not run to the end in p2, so its figures come from its
-record runs (p1), and it is listed as open in ``signoff/pending``.
+on the same layouts, unless a row names another run.
 
 Release 1.4
 -----------
@@ -81,17 +79,17 @@ changes. Their flows run at commit aed2088.
      - +24.1 / +6.8 ps
      - +24.1 / +6.7 ps
      - +27.3 / +6.5 ps
-     - +25.3 / +11.6 ps (record run p1)
+     - +25.3 / +11.6 ps
    * - Power, workload at TT
      - 140.8 mW
      - 140.9 mW
      - 154.9 mW
-     - 155.1 mW (record run p1)
+     - 155.1 mW
    * - Static IR drop, ``VDD`` / ``VSS`` (estimate)
      - 2.17% / 2.27%
      - 2.17% / 2.27%
      - 2.39% / 2.50%
-     - not measured (p2 not run to the end)
+     - 2.39% / 2.49%
    * - ``clk`` skew and latest insertion at SS
      - 36.6 / 402.7 ps
      - 36.6 / 402.7 ps
@@ -543,9 +541,8 @@ from the mean clock arrival at the block's registers. Inputs get no hold budget
      - 40% of the 10 ns ``shift`` period
      - 40%
 
-``dpe``, ``dpe-eco`` and ``dpe-1100`` were signed off with at least +10 ps of
-setup at SS and +5 ps of hold at FF in every mode, and the record runs of
-``dpe-1100-spare`` measured the same margins (see the table of Release 1.4). These are hand-off
+Every revision was signed off with at least +10 ps of setup at SS and +5 ps of
+hold at FF in every mode (see the table of Release 1.4). These are hand-off
 margins that the block keeps for the top's own parasitics and clock arrival at its
 pins, which the block's sign-off cannot see.
 No run of this project has measured how far flat timing at the top moves the

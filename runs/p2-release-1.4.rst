@@ -33,9 +33,9 @@ twice, and the out-of-memory killer ended the driver of a sign-off run each time
      - +27.3 / +6.5 ps
    * - ``dpe-1100-spare``
      - 15:47, ``-j 3``: ended by the killer at 15:59, marked as the run to end
-       first; again from 16:30, ``-j 8``, alone
-     - not ended within the session (see the README)
-     - +25.3 / +11.6 ps (record runs)
+       first; again 16:30 to 17:28, ``-j 8``, alone
+     - SIGNOFF PASS, 30 checks, 10 of 10 faults, record 19 of 19
+     - +25.3 / +11.6 ps
 
 From the ``dpe`` run (lines shortened):
 
@@ -55,7 +55,8 @@ From the ``dpe`` run (lines shortened):
    SIGNOFF PASS dpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 ``dpe-1100`` gave 2.3866 % and 2.4964 % of IR drop, 98.055 % of lines and 97.068 %
-of branches covered and the same mutants.
+of branches covered and the same mutants; ``dpe-1100-spare`` 2.39 % and 2.49 %,
+98.1 % and 97.1 %, and the same mutants.
 
 The own checks (``make signoff-checks-REVISION``, for the spare layout the same
 checks run by hand before its sign-off, with its latency check after it):
@@ -92,7 +93,7 @@ checks run by hand before its sign-off, with its latency check after it):
      - pass
      - pass
      - pass
-     - not run (no release bench)
+     - pass
    * - Equivalence with the RTL; ECO count; fabric report
      - (sign-off); \-; \-
      - (sign-off); 0 instances; \-

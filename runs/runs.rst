@@ -575,12 +575,12 @@ this folder.
      - 96,661 standard cells, 7.5% SLVT
      - 14,183 cells, 56.3% of free area
    * - ``p2`` release 1.4, ``dpe-1100-spare``
-     - as the ``p2`` ``dpe`` row (``-j 3``)
-     - stopped after its crossings check, when three sign-off runs side by side outgrew the machine's 47 GB: the out-of-memory killer ended its driver, which had been marked as the one to end first so that the other two could finish; a second run started at 16:30 on its own
+     - as the ``p2`` ``dpe`` row (``-j 8``, alone, after a first run at ``-j 3`` lost its driver to the out-of-memory killer)
+     - whole sign-off with the release bars PASS (30 checks, 10 faults caught, record 19 of 19 compared); proof, fabric report and own checks passed but the clock check (skew 45.7 ps, over 45) and the utilization (57.9%, over 57%)
+     - +25.3 (sign-off)
+     - 0
+     - +11.6 (sign-off)
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 0 (sign-off routing check)
+     - 79,470 synthesized, 2,256 spares, 8.5% SLVT
+     - 14,599 cells, 57.9% of free area (56.9% without the fabric)
