@@ -138,3 +138,13 @@ cycle, 8 and 7 cycles of latency). The audit runs showed why they were needed:
 the excepted endpoints went from 4,038 to 4,206, 4% more, which the release run's
 record check would have failed at its 2%.
 
+
+The sign-off's mutants check (``make ci-function``) decided three bench changes on
+the way. On ef1dd93's bench it caught 25 of 30 mutants over all modules (83.3%,
+at least 85 needed): 24 (a purge not dropping a waiting error report), 26 and 28
+(the pick's above-pointer compare and its upper mask in one word) survived, with
+90 (err_ready inverted) among the control survivors. error_burst and
+error_program caught 90 and, hand-applied on every entry, the kind of 24, but the
+check's 24 hits block entry 10 alone and survived again (25 of 30). pick_order and
+error_program_entries then caught 24 and 26 at any entry or word: 27 of 30 and 18
+of 20 in p2, with 28 left as redundant logic (see the integration notes).
