@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=cold,cache,cache_burst,window_range,buffer_range",
       "+test=rings",
-      "+test=neighbours,sweep,pick_share,pick_staging_full,pick_order",
+      "+test=neighbours,sweep,pick_share,pick_staging_full,pick_order,pick_table_full,pick_output_full",
       "+test=bunched",
       "+test=inval,unaffected,unaffected_held,window_kept,walk_fill",
       "+test=invq,window_stale,inval_programming",

@@ -1,7 +1,9 @@
 // Fetch issue, stages 4 to 7 of the doorbell path. Stage 4 reads the picked queue's context,
 // shadow lane and both windows, and stage 5 registers them. Stage 6 cuts the read at the shadow
 // index, the ring end and the page end and checks the windows, and stage 7 either commits (tag,
-// staging block, read request, context write) or gives the pick up and sets the queue pending.
+// staging block, read request, context write), asks for the window's translation, or gives the
+// pick up and sets the queue pending. A pick that finds the request slot or the request table
+// full is held here in pick order instead, and goes again ahead of any new pick.
 module dpe_fetch (
   input              clk,
   input              rst,
@@ -107,6 +109,7 @@ module dpe_fetch (
   wire context_conflict = context_write_reserve[bank4] | engine_write_busy[bank4] | engine_read_claim[bank4];
   wire window_conflict  = bank4 ? (window_busy[2] | window_busy[3]) : (window_busy[0] | window_busy[1]);
 
+  reg        again4;
   reg        valid5;
   reg        status5;
   reg [8:0]  queue5;
@@ -133,16 +136,31 @@ module dpe_fetch (
   // lose would give up after the round robin had passed them.
   wire [2:0] in_flight = {2'b00, valid4} + {2'b00, valid5} + {2'b00, valid6} + {2'b00, valid7};
   wire [7:0] blocks_claimed = {1'b0, stg_used} + {5'd0, in_flight};
+  wire       room_ok = (tag_count > {3'b000, in_flight}) & (blocks_claimed < 8'd64) & read_room;
+  wire       held_next;
   reg        issue_ok;
+  reg        again_ok;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       issue_ok <= 1'b0;
-    else
-      issue_ok <= (tag_count > {3'b000, in_flight}) & (blocks_claimed < 8'd64) & read_room;
+      again_ok <= 1'b0;
+    end else begin
+      issue_ok <= room_ok & ~held_next;
+      again_ok <= room_ok & table_room;
+    end
   end
 
+  // held picks, oldest first
+  reg  [8:0] held_queue [0:3];
+  reg  [2:0] held_count;
+  wire       held = (held_count != 3'd0);
+  wire       again_flying;
+
   wire load_status = free4 & status_request & ~hold;
+  wire load_again  = ~valid4 & ~hold & ~status_request & held & ~again_flying & again_ok;
+  wire load_side   = load_status | load_again;
+  wire [8:0] side_queue = status_request ? status_queue : held_queue[0];
 
   assign pick_enable = ~valid4 & ~hold & ~status_request & issue_ok;
   assign status_take = load_status;
@@ -151,13 +169,14 @@ module dpe_fetch (
     if (rst)
       valid4 <= 1'b0;
     else if (free4)
-      valid4 <= load_status | pick_valid;
+      valid4 <= load_side | pick_valid;
   end
 
   always @(posedge clk) begin
     if (free4) begin
       status4 <= load_status;
-      queue4  <= load_status ? status_queue : pick_queue;
+      again4  <= load_again;
+      queue4  <= load_side ? side_queue : pick_queue;
     end
   end
 
@@ -189,11 +208,18 @@ module dpe_fetch (
     end
   end
 
+  reg again5;
+  reg again6;
+  reg again7;
+
   always @(posedge clk) begin
     status5 <= status4;
+    again5  <= again4;
     queue5  <= queue4;
     lane5   <= queue4[1:0];
   end
+
+  assign again_flying = (valid4 & again4) | (valid5 & again5) | (valid6 & again6) | (valid7 & again7);
 
   reg [15:0] shadow_lane5;
   always @(*) begin
@@ -210,6 +236,7 @@ module dpe_fetch (
 
   always @(posedge clk) begin
     status6 <= status5;
+    again6  <= again5;
     queue6  <= queue5;
     shadow6 <= merge5 ? merge_value5 : shadow_lane5;
     retry6  <= fill_valid & (fill_queue == queue5);
@@ -279,6 +306,7 @@ module dpe_fetch (
 
   always @(posedge clk) begin
     status7       <= status6;
+    again7        <= again6;
     queue7        <= queue6;
     context7      <= context6[118:0];
     shadow7       <= shadow6;
@@ -312,8 +340,18 @@ module dpe_fetch (
                  | (stop_valid[1] & (stop_queue[17:9] == queue7))
                  | (stop_valid[2] & (stop_queue[26:18] == queue7));
   wire live7     = pick7 & usable7 & ~retry7 & ~hold & ~stopping7;
-  wire commit    = live7 & hit7 & resources;
-  wire miss7     = live7 & ~hit7;
+
+  // A pick that wants a read or a table entry and finds none is held, and so is every later
+  // pick while one is held, so that the resource goes to the picks in pick order.
+  wire wants7    = live7 & (hit7 | ~busy7);
+  wire short7    = hit7 ? ~resources : ~table_room;
+  wire blocked7  = wants7 & (short7 | (held & ~again7));
+  wire park7     = blocked7 & ~again7;
+  wire stay7     = again7 & (blocked7 | (pick7 & hold));
+  wire pop7      = valid7 & again7 & ~stay7;
+  wire go7       = wants7 & ~blocked7;
+
+  wire commit    = go7 & hit7;
 
   wire [7:0] next_page7 = (ring_page7 == last7) ? 8'd0 : ring_page7 + 8'd1;
   wire       two_pages7 = (last7 != 8'd0);
@@ -322,13 +360,34 @@ module dpe_fetch (
   wire [8:0] current7   = slot7 ? slot1_7 : slot0_7;
   wire       keep_slot7 = two_pages7 & current7[8] & (current7[7:0] == next_page7);
 
-  wire miss_request = miss7 & ~busy7 & table_room;
+  wire miss_request = go7 & ~hit7;
   wire prefetch     = commit & two_pages7 & ~next_held7 & ~busy7 & table_room;
 
   wire remain7 = same_lap7 ? ~(shadow_small7 & (shadow_low7 == count7))
                            : ~(at_end7 & (shadow7[14:0] == 15'd0));
 
-  wire give_up = pick7 & (hold | retry7 | stopping7 | (usable7 & hit7 & ~resources) | (miss7 & ~busy7 & ~table_room));
+  wire give_up = pick7 & ~stay7 & (hold | retry7 | stopping7);
+
+  // At most four picks are held: new picks stop once one is, and three can be behind it.
+  wire [2:0] held_after = held_count + {2'b00, park7} - {2'b00, pop7};
+  assign held_next = (held_after != 3'd0);
+
+  integer h;
+  always @(posedge clk) begin
+    if (rst)
+      held_count <= 3'd0;
+    else
+      held_count <= held_after;
+  end
+
+  always @(posedge clk) begin
+    if (pop7) begin
+      for (h = 0; h < 3; h = h + 1)
+        held_queue[h] <= held_queue[h + 1];
+    end
+    if (park7)
+      held_queue[held_count[1:0]] <= queue7;
+  end
 
   always @(posedge clk) begin
     if (rst)
