@@ -193,6 +193,7 @@ module dpe #(
   wire         err_valid;
   wire [8:0]   err_queue;
   wire         err_ready;
+  wire         report_waiting;
 
   dpe_qctx u_qctx (
     .clk                 (clk),
@@ -334,6 +335,7 @@ module dpe #(
     .engine_busy_queue     (engine_busy_queue),
     .stop_valid            (stop_valid),
     .stop_queue            (stop_queue),
+    .report_waiting        (report_waiting),
     .window_busy           (window_busy),
     .window_data0          (window_data0),
     .window_data1          (window_data1),
@@ -768,6 +770,7 @@ module dpe #(
     .err_valid         (err_valid),
     .err_queue         (err_queue),
     .err_ready         (err_ready),
+    .report_waiting    (report_waiting),
     .inv_hold          (hold),
     .inv_drained       (inv_drained),
     .inv_cmp           (inv_cmp),

@@ -40,6 +40,7 @@ module dpe_fetch (
   input      [8:0]   engine_busy_queue,
   input      [2:0]   stop_valid,
   input      [26:0]  stop_queue,
+  input              report_waiting,
 
   // windows
   input      [3:0]   window_busy,
@@ -147,7 +148,7 @@ module dpe_fetch (
       again_ok <= 1'b0;
     end else begin
       issue_ok <= room_ok & ~held_next;
-      again_ok <= room_ok & table_room;
+      again_ok <= room_ok & table_room & ~report_waiting;
     end
   end
 
@@ -157,7 +158,8 @@ module dpe_fetch (
   wire       held = (held_count != 3'd0);
   wire       again_flying;
 
-  wire load_status = free4 & status_request & ~hold;
+  // A register read waits for the error stops on their way, so that it shows each one.
+  wire load_status = free4 & status_request & ~hold & ~report_waiting & ~(|stop_valid);
   wire load_again  = ~valid4 & ~hold & ~status_request & held & ~again_flying & again_ok;
   wire load_side   = load_status | load_again;
   wire [8:0] side_queue = status_request ? status_queue : held_queue[0];
@@ -342,9 +344,10 @@ module dpe_fetch (
   wire live7     = pick7 & usable7 & ~retry7 & ~hold & ~stopping7;
 
   // A pick that wants a read or a table entry and finds none is held, and so is every later
-  // pick while one is held, so that the resource goes to the picks in pick order.
+  // pick while one is held, so that the resource goes to the picks in pick order. A read also
+  // waits for the error reports that the context has not taken, whose queues must not read on.
   wire wants7    = live7 & (hit7 | ~busy7);
-  wire short7    = hit7 ? ~resources : ~table_room;
+  wire short7    = hit7 ? (~resources | report_waiting) : ~table_room;
   wire blocked7  = wants7 & (short7 | (held & ~again7));
   wire park7     = blocked7 & ~again7;
   wire stay7     = again7 & (blocked7 | (pick7 & hold));

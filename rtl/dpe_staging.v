@@ -31,6 +31,7 @@ module dpe_staging (
   output reg     err_valid,
   output reg [8:0] err_queue,
   input          err_ready,
+  output reg     report_waiting,
 
   input          inv_hold,
   output reg     inv_drained,
@@ -214,6 +215,15 @@ module dpe_staging (
   always @(posedge clk) begin
     if (report_send)
       err_queue <= report_queue;
+  end
+
+  // Reports go to the context one at a time, so in a burst of error beats the later queues
+  // would stop late. Fetch commits no read while a report has not been taken.
+  always @(posedge clk) begin
+    if (rst)
+      report_waiting <= 1'b0;
+    else
+      report_waiting <= (|block_report) | (err_valid & ~err_ready);
   end
 
   // per-block compares and strobes
