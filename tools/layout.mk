@@ -6,3 +6,8 @@ CTS_ARGS = -max_skew 20 -max_slew 60
 
 # The second hold repair, on the global routes, mends only the ends that miss (flow/route.tcl).
 ROUTE_HOLD_ARGS = -hold_missed_only
+
+# The 1.1 GHz grade's stages source this hook after their constraints
+ifneq ($(filter 1100 1100_spare,$(GRADE)),)
+PNR_HOOK_TCL = tools/grade_repair.tcl
+endif
