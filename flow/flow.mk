@@ -58,7 +58,7 @@ define stage_run
 	exit $$status
 endef
 
-FLOW_SCRIPTS = flow/common.tcl
+FLOW_SCRIPTS = flow/common.tcl $(PNR_HOOK_TCL)
 
 # An SDC with every file that it sources, at any depth, so that a stage reruns when any of them
 # changes (func_1100.sdc and func_eco.sdc source func.sdc, which sources the sign-off's helper)

@@ -24,6 +24,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $folder/route.spef
 read_spef $folder/route.spef
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Picked before extraction, it was a register about 50 ps early on the grade's
+# layout, so every port path read that much worse than at sign-off and the repair spent itself
+# on port readies. The constraints are read again on the extracted wires.
+read_constraints 1
+set_propagated_clock [all_clocks]
 report_stage_timing $folder/timing_route.rpt
 
 # Repair
