@@ -25,6 +25,7 @@ SPARE_GROUPS = 94
 # repair on the extracted wires of the routed layout
 # A metal-only ECO can add no hold buffer, and rerouting its nets can move the hold of the wires
 # beside them by a few ps, so this layout aims at about +12 ps of hold at FF at sign-off. The
-# flow's extraction read the worst scan inputs between gated subtrees up to 2.9 ps better than
-# sign-off, and at a margin of 14 ps the layout signed off at +11.6 ps.
-REPAIR_HOLD_MARGIN = 15
+# flow reads the worst scan inputs between two clock leaves better than sign-off does: at a
+# margin of 15 ps the layout of release 1.5 signed off at +8.5 ps, on a scan input whose leaves
+# lie 42 ps apart, so the margin is 3.5 ps higher.
+REPAIR_HOLD_MARGIN = 19
