@@ -674,6 +674,47 @@ release 1.3 RTL, and a project fault that brings it back.
      - ``error_program``, ``error_program_entries``; fault ``report_in_drain``
      - Fixed
 
+Defects found after release 1.4
+-------------------------------
+
+R41 was found by simulating the release 1.4 RTL with legal input against the
+rule that the pick is a round-robin. R42 showed up when the sign-off bench ran on
+the RTL mended for R41, whose picks go at other times; the release 1.4 RTL fails
+the same test on 3 of 48 seeds of the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 26 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R41
+     - 48 queues with rings of 2 to 5 pages, Translation Completions 300 to 900
+       cycles after their requests, buffers in 40 pages. The request table stays
+       full. A pick whose window misses gives up and goes back into the rotation,
+       so the freed entry goes to whichever miss reaches cycle 7 first: one queue
+       waits through 32 of its own picks and 467 reads of others for its window
+       request. A read that finds the request slot full is lost the same way.
+     - Serious
+     - Fetch holds a pick that finds no room, with the picks behind it, and
+       issues them again in pick order ahead of any new pick.
+     - ``pick_table_full``, ``pick_output_full``; fault ``pick_gives_up``
+     - Fixed
+   * - R42
+     - Ten error beats on ten queues within ten cycles. The context engine takes
+       one report every five cycles, so the last queue's stop is written about
+       50 cycles after its beat, a read of it is requested 12 cycles after the
+       beat, and a ``Q_STATUS`` read 57 cycles after the beat shows no stop.
+     - Serious
+     - Fetch commits no read while a report waits in staging, and a register
+       read waits until every stop on its way is written.
+     - ``error_burst`` over 48 seeds
+     - Fixed
+
 Protocol models
 ---------------
 

@@ -586,7 +586,17 @@ Where requests meet
    * - Picks without a tag and staging block when an Invalidate Request arrives
      - Picks that have no tag and block yet are cancelled with their context
        unchanged and their queues left pending, so the invalidation never waits
-       for staging space.
+       for staging space. Picks held for room (next row) stay held and go again
+       after the invalidation.
+   * - Picks against a full request table or a full request slot
+     - A pick whose window misses with all eight table entries taken, or whose
+       read finds the request slot full, keeps its turn. It and the picks behind
+       it go again in pick order, before any new pick, once there is room. So the
+       next window Translation Request after an entry frees is that queue's, and
+       reads leave in round-robin order however ``req_ready`` falls.
+   * - A register read against error beats on their way
+     - A ``Q_STATUS`` read waits until each error beat taken before it has stopped
+       its queue, so it shows every such stop, also in a burst of error beats.
 
 Test
 ----

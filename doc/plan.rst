@@ -178,10 +178,20 @@ placed timing forces us to split can take one of them. A window that misses in
 cycle 5 asks for its translation and drops the pick. The window fill sets the
 queue pending again, so a queue is never left waiting without a wake-up. A queue
 has at most one window translation request outstanding. The next page's window is
-asked for in cycle 7 of any read of the queue while that window is not held. When
-the eight-entry request table is full, a miss drops the pick and sets the queue
-pending again, so it is picked again, and a read goes ahead without asking for the
-next page.
+asked for in cycle 7 of any read of the queue while that window is not held, and a
+read goes ahead without asking for it when the eight-entry request table is full.
+
+A pick that finds no room in cycle 7 keeps its turn. Room means a table entry for a
+window miss, and for a read the request slot (the output slice and its second
+entry, full while ``req_ready`` is low). Fetch holds the pick, with the picks behind
+it in cycles 4 to 6, in pick order, and makes no new pick until the held ones have
+gone again. They go one at a time, ahead of any new pick, once a tag, a staging
+block, the request slot and a table entry are free. At most four picks are held,
+since no pick starts once one is. For example, with the table full, queue 200 is
+picked and misses, and queues 170 and 250 are rung. When an entry frees, the next
+window request is queue 200's, then the rotation goes on from 200 to 250 and
+wraps to 170. A queue therefore waits through at most one read of each other
+pending queue, whichever of staging, the request slot and the table is full.
 
 The pick is a round-robin over the 512 pending bits: after each winner, the next
 pending queue in queue order wins, wrapping at 511. To fit one cycle, ``dpe_sched``
@@ -439,7 +449,12 @@ beat to the context engine at once, from a report bit on its block, and an error
 block leaves staging only once the engine has taken its stop. Until the error bit
 is written the engine names the queue to fetch, which gives up any pick of it, and
 the blocks of reads committed before the stop are made stale when the errored
-block leaves. Reports and errored blocks wait through a walk, so the walk finds
+block leaves. The engine takes one report at a time, about five cycles each, so in
+a burst of error beats the last stop would be written some 50 cycles after its
+beat. While a report waits in staging, fetch therefore commits no read (the pick
+is held as for a full request slot), and a register read waits until every stop
+on its way has been written. Each queue then stops within 8 cycles of its beat, and
+``Q_STATUS`` shows every stop at once. Reports and errored blocks wait through a walk, so the walk finds
 every stop that is not yet written. The walk neither rewinds
 nor wakes a stopped queue, and a block cut short by an error does not count as
 started in step 1. Otherwise the walk could mark the errored block stale, staging
@@ -1006,6 +1021,31 @@ revisions are delivered from one frozen RTL, the layout flow now closes the base
 to the ECO's budgets (``FUNC_SDC`` is the ECO's functional constraints), which are
 the tighter of the two, while each revision signs off at its own. The ECO then
 moves only the pins and their wires, plus the few cells that its repair resizes.
+
+Release 1.5: picks keep their turn, every revision laid out again
+-----------------------------------------------------------------
+
+A pick that found the request table or the request slot full gave up and went back
+into the rotation (the design review, R41), and in a burst of error beats the later
+queues stopped late (R42). Fetch now holds such picks and issues them again ahead
+of any new pick, and reads and register reads wait for the error reports on their
+way, as the sections above describe. The change reaches fetch and staging, so all
+four revisions go through synthesis and every layout stage again, with the
+outline, pins, budgets and settings of release 1.4. One flow step changed: the
+repair stage reads the constraints again once the routed wires are extracted,
+since the port budgets count from the register nearest the mean clock arrival,
+which the constraints choose when they are read. Chosen before extraction, that
+register sat about 50 ps early on the grade's layout, and the repair spent itself
+on port paths that sign-off did not see failing. The grade's first layouts of the
+new RTL still missed by about 25 ps on paths of some 24 gates (the walk's window
+compare, the pick), because every repair stopped at ``db_ready``, whose path runs
+through the reset tree, and priced the remaining gains below their area. The
+grade's stages now value period about eight times higher against area and go on
+to every end within reach (the layout tool's hook in ``tools/``), which uses more
+of the SLVT budget (8% of 28% before). The base keeps its settings, since it met
+with 27 ps to spare. The spare layout's hold margin in the flow rose from 15 to
+19 ps, because at 15 it signed off at +8.5 ps against the about +12 ps that its
+metal-only ECOs need.
 
 Release 1.4: the ports mended, every revision laid out again
 ------------------------------------------------------------
