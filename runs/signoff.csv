@@ -3,36 +3,36 @@ dpe,bench_bunched_descriptors_per_cycle,1
 dpe,bench_cpl_to_desc_cycles,7
 dpe,bench_db_to_req_cycles,8
 dpe,bench_descriptors_per_cycle,1
-dpe,cell_area_um2,14127.9
+dpe,cell_area_um2,14238.3
 dpe,core_area_um2,63060.7
 dpe,die_area_um2,64172.9
-dpe,excepted_endpoints,4206
+dpe,excepted_endpoints,4216
 dpe,exceptions,20
-dpe,hold_slack_ns,0.006836
+dpe,hold_slack_ns,0.006043
 dpe,max_delays_ns,11
 dpe,period_ns,1
-dpe,power_mw,140.842
-dpe,setup_slack_ns,0.024061
-dpe,synth_cells,79513
-dpe,timed_endpoints,79064
-dpe,wire_length_um,970629
+dpe,power_mw,140.907
+dpe,setup_slack_ns,0.038358
+dpe,synth_cells,79361
+dpe,timed_endpoints,79244
+dpe,wire_length_um,976295
 dpe-1100,bench_bunched_descriptors_per_cycle,1
 dpe-1100,bench_cpl_to_desc_cycles,7
 dpe-1100,bench_db_to_req_cycles,8
 dpe-1100,bench_descriptors_per_cycle,1
-dpe-1100,cell_area_um2,14183.5
+dpe-1100,cell_area_um2,14109.4
 dpe-1100,core_area_um2,63060.7
 dpe-1100,die_area_um2,64172.9
-dpe-1100,excepted_endpoints,4206
+dpe-1100,excepted_endpoints,4216
 dpe-1100,exceptions,20
-dpe-1100,hold_slack_ns,0.006497
+dpe-1100,hold_slack_ns,0.007223
 dpe-1100,max_delays_ns,11.909
 dpe-1100,period_ns,0.909
-dpe-1100,power_mw,154.851
-dpe-1100,setup_slack_ns,0.027329
-dpe-1100,synth_cells,79470
-dpe-1100,timed_endpoints,79064
-dpe-1100,wire_length_um,979485
+dpe-1100,power_mw,154.637
+dpe-1100,setup_slack_ns,0.027593
+dpe-1100,synth_cells,79422
+dpe-1100,timed_endpoints,79244
+dpe-1100,wire_length_um,955263
 dpe-1100-metal,bench_bunched_descriptors_per_cycle,1
 dpe-1100-metal,bench_cpl_to_desc_cycles,7
 dpe-1100-metal,bench_db_to_req_cycles,8
@@ -54,36 +54,36 @@ dpe-1100-spare,bench_bunched_descriptors_per_cycle,1
 dpe-1100-spare,bench_cpl_to_desc_cycles,7
 dpe-1100-spare,bench_db_to_req_cycles,8
 dpe-1100-spare,bench_descriptors_per_cycle,1
-dpe-1100-spare,cell_area_um2,14598.7
+dpe-1100-spare,cell_area_um2,14699.7
 dpe-1100-spare,core_area_um2,63060.7
 dpe-1100-spare,die_area_um2,64172.9
-dpe-1100-spare,excepted_endpoints,4206
+dpe-1100-spare,excepted_endpoints,4216
 dpe-1100-spare,exceptions,20
-dpe-1100-spare,hold_slack_ns,0.011605
+dpe-1100-spare,hold_slack_ns,0.012311
 dpe-1100-spare,max_delays_ns,11.909
 dpe-1100-spare,period_ns,0.909
-dpe-1100-spare,power_mw,155.075
-dpe-1100-spare,setup_slack_ns,0.025329
-dpe-1100-spare,synth_cells,79470
-dpe-1100-spare,timed_endpoints,79064
-dpe-1100-spare,wire_length_um,997792
+dpe-1100-spare,power_mw,154.633
+dpe-1100-spare,setup_slack_ns,0.033419
+dpe-1100-spare,synth_cells,79422
+dpe-1100-spare,timed_endpoints,79244
+dpe-1100-spare,wire_length_um,971880
 dpe-eco,bench_bunched_descriptors_per_cycle,1
 dpe-eco,bench_cpl_to_desc_cycles,7
 dpe-eco,bench_db_to_req_cycles,8
 dpe-eco,bench_descriptors_per_cycle,1
-dpe-eco,cell_area_um2,14127.9
+dpe-eco,cell_area_um2,14238.3
 dpe-eco,core_area_um2,63060.7
 dpe-eco,die_area_um2,64172.9
-dpe-eco,excepted_endpoints,4206
+dpe-eco,excepted_endpoints,4216
 dpe-eco,exceptions,20
-dpe-eco,hold_slack_ns,0.006743
+dpe-eco,hold_slack_ns,0.006043
 dpe-eco,max_delays_ns,11
 dpe-eco,period_ns,1
-dpe-eco,power_mw,140.855
-dpe-eco,setup_slack_ns,0.024061
-dpe-eco,synth_cells,79513
-dpe-eco,timed_endpoints,79064
-dpe-eco,wire_length_um,974796
+dpe-eco,power_mw,140.911
+dpe-eco,setup_slack_ns,0.025827
+dpe-eco,synth_cells,79361
+dpe-eco,timed_endpoints,79244
+dpe-eco,wire_length_um,978563
 dpe-eco-fix,bench_bunched_descriptors_per_cycle,1
 dpe-eco-fix,bench_cpl_to_desc_cycles,7
 dpe-eco-fix,bench_db_to_req_cycles,8
