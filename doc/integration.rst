@@ -32,8 +32,66 @@ same pins:
      - as ``dpe-1100``, with spare cells in the base layers
      - ``build/dpe_1100_spare/views/``
 
-Figures below come from the release run p2 (sign-off) and the project's own checks
+Figures below come from the release run q2 (sign-off) and the project's own checks
 on the same layouts, unless a row names another run.
+
+Release 1.5
+-----------
+
+Release 1.5 lays all four revisions out again from RTL that mends two more faults
+at the ports, which every revision of release 1.4 carried. The outline, the pins and
+the port budgets are unchanged, so a top built on a release 1.4 revision takes the
+matching 1.5 revision without moving a wire. At the ports:
+
+* A pick that finds the request table or the request slot full keeps its turn and
+  goes again before any new pick. Before, it went back into the rotation, and a
+  queue whose window missed while other queues kept the table full could wait
+  without bound for its window Translation Request (one case: 32 picks and 467
+  reads of 47 other queues). Now a queue waits through at most one read of each
+  other pending queue when staging, the request slot or the request table is
+  full.
+* In a burst of error beats on several queues, every queue stops within 8 cycles of
+  its own beat and ``Q_STATUS`` shows each stop, where before the later stops came
+  up to about 50 cycles late, and a read could be requested in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dpe``
+     - ``dpe-eco``
+     - ``dpe-1100``
+     - ``dpe-1100-spare``
+   * - Setup at SS / hold at FF, every mode
+     - +38.4 / +6.0 ps
+     - +25.8 / +6.0 ps
+     - +27.6 / +7.2 ps
+     - +33.4 / +12.3 ps (record run q1)
+   * - Power, workload at TT
+     - 140.9 mW
+     - 140.9 mW
+     - 154.6 mW
+     - 154.6 mW (record run q1)
+   * - Static IR drop, ``VDD`` / ``VSS`` (estimate)
+     - 2.21% / 2.31%
+     - 2.21% / 2.31%
+     - 2.43% / 2.53%
+     - not yet run
+   * - ``clk`` skew and latest insertion at SS
+     - 51.8 / 447.5 ps, skew 1.8 ps over its 50 ps target
+     - 51.8 / 447.5 ps, skew 1.8 ps over its 50 ps target
+     - 45.9 / 425.1 ps, skew 0.9 ps over its 45 ps target
+     - 48.9 / 418.6 ps, skew 3.9 ps over its 45 ps target
+   * - SLVT share
+     - 3.1%
+     - 3.1%
+     - 9.2%
+     - 9.0%
+   * - Utilization of the free area
+     - 56.5%
+     - 56.5%
+     - 56.0%
+     - 58.3% (57.3% without spares), over the check's 57%
 
 Release 1.4
 -----------
@@ -53,8 +111,8 @@ be taken from the new build folders. At the ports:
   range, where before the range's first page was taken, so reads and buffers went
   to the wrong memory.
 * Pending queues are picked in queue order after each winner, so queues in one
-  group of 32 no longer share one pick a round, and a queue waits through at most
-  one read of each other pending queue when staging is full.
+  group of 32 no longer share one pick a round, and picks no longer race for
+  staging blocks.
 * ``ats_ready`` stays high with all 32 ITags waiting behind a programming, which
   had stopped the Translation Completion that the programming waited for and hung
   the engine.
@@ -66,45 +124,6 @@ a fill wrote after the walk read it. The functional ECO revisions of release 1.1
 (``dpe-fix``, ``dpe-eco-fix``) and the metal-only revision of release 1.3
 (``dpe-1100-metal``) are not delivered any more, since these revisions hold their
 changes. Their flows run at commit aed2088.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ``dpe``
-     - ``dpe-eco``
-     - ``dpe-1100``
-     - ``dpe-1100-spare``
-   * - Setup at SS / hold at FF, every mode
-     - +24.1 / +6.8 ps
-     - +24.1 / +6.7 ps
-     - +27.3 / +6.5 ps
-     - +25.3 / +11.6 ps
-   * - Power, workload at TT
-     - 140.8 mW
-     - 140.9 mW
-     - 154.9 mW
-     - 155.1 mW
-   * - Static IR drop, ``VDD`` / ``VSS`` (estimate)
-     - 2.17% / 2.27%
-     - 2.17% / 2.27%
-     - 2.39% / 2.50%
-     - 2.39% / 2.49%
-   * - ``clk`` skew and latest insertion at SS
-     - 36.6 / 402.7 ps
-     - 36.6 / 402.7 ps
-     - 46.3 / 413.5 ps, skew 1.3 ps over its 45 ps target
-     - 45.7 / 453.5 ps, skew 0.7 ps over its 45 ps target
-   * - SLVT share
-     - 3.5%
-     - 3.5%
-     - 7.5%
-     - 8.5%
-   * - Utilization of the free area
-     - 56.1%
-     - 56.1%
-     - 56.3%
-     - 57.9% (56.9% without spares), over the check's 57%
 
 As in every release, the setup and hold figures are the block's hand-off margins,
 kept for the top's own parasitics and clock arrival. The IR drop uses the
@@ -613,12 +632,20 @@ These are known and open. None of them breaks a check of the sign-off.
   data is dropped. Error reports wait while an invalidation or a programming holds
   the engine, so such a stop is written to ``Q_STATUS`` once the hold ends, and
   fetch and register reads are held until then too.
+* While an error report waits for the context engine, fetch commits no read of
+  any queue, and a register read waits too. The engine takes a report about every
+  five cycles, so a burst of ten error beats stalls reads for about 50 cycles.
+* A pick held for room stops every other pick until it has gone again. With the
+  eight translation requests outstanding, one window miss stops all reads until a
+  Translation Completion frees an entry, where other queues with valid windows
+  could have read meanwhile. A slow translation agent then costs throughput on
+  every queue, not only on those that miss.
 * The invalidation queue's 33rd entry keeps ``ats_ready`` high for a host that
   keeps to the 32 ITags. A host that reuses ITags can still lower it, and with a
   programming waiting for a Translation Completion behind the requests, hang the
   engine as before.
 * The mutants that survive the sign-off's mutants check are 17, 27 and 28 of the
-  30 over all modules and 100 and 107 of the 20 in control logic:
+  30 over all modules and 100 and 108 of the 20 in control logic:
 
   * 17 is proved equivalent by the equivalence checker at the ports of the unit
     around it (``make mutant-proofs``), not at the top.
@@ -635,7 +662,7 @@ These are known and open. None of them breaks a check of the sign-off.
     argued from the RTL and was seen with a probe in simulation, not proved.
   * 100 only delays another queue's pick by two cycles, which the interface does
     not bound.
-  * 107 takes the context engine's error term out of the stop that fetch sees.
+  * 108 takes the context engine's error term out of the stop that fetch sees.
     While the engine is busy with a queue, fetch holds that queue in stage 4 and
     the engine starts only when no pick of it is in stages 5 to 7, so the term is
     redundant as well. This too is argued, not proved.

@@ -584,3 +584,43 @@ this folder.
      - 0 (sign-off routing check)
      - 79,470 synthesized, 2,256 spares, 8.5% SLVT
      - 14,599 cells, 57.9% of free area (56.9% without the fabric)
+   * - ``q1`` layouts 1 to 5 and record, ``dpe``
+     - 3cfde66 (layouts 1 and 2 from 65d94ee), flow of dd93814
+     - detailed route, fill, GDS; record run (6 checks, ``--record --only``), then the 3 audit checks
+     - +38.4 (sign-off record run)
+     - 0
+     - +6.0 (sign-off record run)
+     - \- (not read)
+     - 0 (sign-off routing check)
+     - 79,361 synthesized (sign-off's count)
+     - 14,238 cells, 56.5% of free area
+   * - ``q1`` ``dpe-eco``
+     - as the ``q1`` ``dpe`` row
+     - I/O ECO to GDS; record runs as ``dpe``
+     - +25.8 (sign-off record run)
+     - 0
+     - +6.0 (sign-off record run)
+     - \-
+     - 0 (sign-off routing check)
+     - 196 pins moved
+     - 14,238 cells, 56.5% of free area
+   * - ``q1`` ``dpe-1100``
+     - as the ``q1`` ``dpe`` row, grade hook of 70dddca
+     - detailed route, fill, GDS; record runs as ``dpe``; own clock check: skew 45.9 ps over 45
+     - +27.6 (sign-off record run)
+     - 0
+     - +7.2 (sign-off record run)
+     - \-
+     - 0 (sign-off routing check)
+     - 79,422 synthesized (sign-off's count)
+     - 14,109 cells, 56.0% of free area
+   * - ``q1`` ``dpe-1100-spare``
+     - as the ``q1`` ``dpe-1100`` row; hold margin 19 ps (a first layout at 15 ps recorded +8.5 ps of hold)
+     - detailed route, fill, GDS; record runs as ``dpe``; own checks: clock skew 48.9 ps over 45, utilization 58.3% over 57%
+     - +33.4 (sign-off record run)
+     - 0
+     - +12.3 (sign-off record run)
+     - \-
+     - 0 (sign-off routing check)
+     - 79,422 synthesized, 2,256 spares, 3,745 hold buffers
+     - 14,700 cells, 58.3% of free area (57.3% without the fabric)
