@@ -60,8 +60,9 @@ In q2b every check of ``dpe`` passed but routing, whose design-rule routing of o
 tile was killed (``openroad exited with -9``); in q2a the same layout had passed
 routing 5 of 5. The machine then held two sign-off runs, four audit record runs and
 the own clock checks of the spare layout, about 41 GB of 47 GB. Later runs kept to
-two sign-off runs and at most three audit runs, with the audit runs made the first
-for the killer to end.
+two sign-off runs in their heavy checks (the last two started while ``dpe-1100``
+was in its faults check) and at most three audit record runs, which were made the
+first for the killer to end.
 
 From the ``dpe-1100`` run (lines shortened):
 
@@ -86,9 +87,10 @@ lines and 97.284 % of branches covered, the same mutants and 33 of 33 faults.
 Mutant 108 is the one that was 107 in release 1.4 (the context engine's error term
 in the stop that fetch sees).
 
-The proofs and own checks of ``dpe`` (on the bench logs of q2b) and ``dpe-1100``
-pass but the clock checks (skew 51.8 ps on ``dpe``, 45.9 ps on ``dpe-1100``), which
-``signoff/pending`` lists; those of ``dpe-eco`` are running. Both grade layouts were proved EQUIVALENT to the
+The proofs and own checks of ``dpe`` (on the bench logs of q2b), ``dpe-eco`` and
+``dpe-1100`` pass but the clock checks (skew 51.8 ps on ``dpe`` and ``dpe-eco``,
+45.9 ps on ``dpe-1100``), which ``signoff/pending`` lists. The ECO count is 0
+instances added, removed, moved or resized. Both grade layouts were proved EQUIVALENT to the
 RTL by the equivalence checker.
 
 The landing checks passed 7 of 7 in 13 min 29 s on a clean clone of 56a4b88, the
