@@ -90,7 +90,9 @@ in the stop that fetch sees).
 The proofs and own checks of ``dpe`` (on the bench logs of q2b), ``dpe-eco`` and
 ``dpe-1100`` pass but the clock checks (skew 51.8 ps on ``dpe`` and ``dpe-eco``,
 45.9 ps on ``dpe-1100``), which ``signoff/pending`` lists. The ECO count is 0
-instances added, removed, moved or resized. Both grade layouts were proved EQUIVALENT to the
+instances added, removed, moved or resized. Those of ``dpe-1100-spare`` pass but
+the clock check (48.9 ps) and the utilization (58.3%), with 188 dead spares set
+aside by the scan checks and a fabric report of 94 groups and a reach of 14.6 um. Both grade layouts were proved EQUIVALENT to the
 RTL by the equivalence checker.
 
 The landing checks passed 7 of 7 in 13 min 29 s on a clean clone of 56a4b88, the
