@@ -66,17 +66,17 @@ matching 1.5 revision without moving a wire. At the ports:
      - +38.4 / +6.0 ps
      - +25.8 / +6.0 ps
      - +27.6 / +7.2 ps
-     - +33.4 / +12.3 ps (record run q1)
+     - +33.4 / +12.3 ps
    * - Power, workload at TT
      - 140.9 mW
      - 140.9 mW
      - 154.6 mW
-     - 154.6 mW (record run q1)
+     - 154.6 mW
    * - Static IR drop, ``VDD`` / ``VSS`` (estimate)
      - 2.21% / 2.31%
      - 2.21% / 2.31%
      - 2.43% / 2.53%
-     - not yet run
+     - 2.42% / 2.53%
    * - ``clk`` skew and latest insertion at SS
      - 51.8 / 447.5 ps, skew 1.8 ps over its 50 ps target
      - 51.8 / 447.5 ps, skew 1.8 ps over its 50 ps target

@@ -40,8 +40,8 @@ be made three and two times:
      - running
      - \-
    * - q2
-     - ``dpe-1100-spare`` (from 23:50)
-     - running
+     - ``dpe-1100-spare`` (23:50 to 00:58)
+     - SIGNOFF PASS, 30 checks, 13 of 13 faults, record 19 of 19
      - \-
 
 In q2a the two faults of release 1.4 that move the error stop were masked by the
@@ -81,7 +81,8 @@ From the ``dpe-1100`` run (lines shortened):
    PASS  record       19 of 19 items passed
    SIGNOFF PASS dpe-1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-``dpe-eco`` gave +25.8 / +6.0 ps, 2.212 % and 2.3089 % of IR drop, and its frozen
+``dpe-1100-spare`` gave +33.4 / +12.3 ps, 2.4249 % and 2.5309 % of IR drop, and
+the same coverage and mutants; ``dpe-eco`` gave +25.8 / +6.0 ps, 2.212 % and 2.3089 % of IR drop, and its frozen
 check 5 of 5; in q2b ``dpe`` gave +38.4 / +6.0 ps, the same IR drop, 98.329 % of
 lines and 97.284 % of branches covered, the same mutants and 33 of 33 faults.
 Mutant 108 is the one that was 107 in release 1.4 (the context engine's error term
