@@ -6,7 +6,7 @@ every stage up to date) were signed off with
 the release bars by ``make signoff-run-REVISION SIGNOFF_ARGS=--release``
 (``-j 4``, two at a time), and each revision's proofs and own checks then ran as
 ``make signoff-checks-REVISION``. The whole runs of ``dpe`` and ``dpe-1100`` had to
-be made three and two times:
+be made three times:
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ be made three and two times:
      - SIGNOFF PASS, 30 checks, 13 of 13 faults, record 19 of 19
      - \-
    * - q2c
-     - ``dpe`` (from 23:49)
-     - running
+     - ``dpe`` (23:49 to 01:06)
+     - SIGNOFF PASS, 30 checks, 33 of 33 faults, record 19 of 19
      - \-
    * - q2
      - ``dpe-1100-spare`` (23:50 to 00:58)
@@ -83,12 +83,14 @@ From the ``dpe-1100`` run (lines shortened):
 
 ``dpe-1100-spare`` gave +33.4 / +12.3 ps, 2.4249 % and 2.5309 % of IR drop, and
 the same coverage and mutants; ``dpe-eco`` gave +25.8 / +6.0 ps, 2.212 % and 2.3089 % of IR drop, and its frozen
-check 5 of 5; in q2b ``dpe`` gave +38.4 / +6.0 ps, the same IR drop, 98.329 % of
-lines and 97.284 % of branches covered, the same mutants and 33 of 33 faults.
+check 5 of 5; ``dpe`` gave +38.4 / +6.0 ps, the same IR drop, 98.329 % of lines and
+97.284 % of branches covered, the same mutants and 33 of 33 faults (q2c, as in
+q2b).
 Mutant 108 is the one that was 107 in release 1.4 (the context engine's error term
 in the stop that fetch sees).
 
-The proofs and own checks of ``dpe`` (on the bench logs of q2b), ``dpe-eco`` and
+The proofs and own checks of ``dpe`` (the latency check also on the bench logs of
+q2c), ``dpe-eco`` and
 ``dpe-1100`` pass but the clock checks (skew 51.8 ps on ``dpe`` and ``dpe-eco``,
 45.9 ps on ``dpe-1100``), which ``signoff/pending`` lists. The ECO count is 0
 instances added, removed, moved or resized. Those of ``dpe-1100-spare`` pass but
@@ -100,3 +102,9 @@ The landing checks passed 7 of 7 in 13 min 29 s on a clean clone of 56a4b88, the
 last commit that changes code or flow, with an empty ``HOME`` and the record runs
 of q1 beside them.
 
+
+Not run in q2: a clean-checkout rebuild of the layouts (q1 built them in this
+checkout, from committed files) and one whole ``make signoff`` command; the runs
+were made one revision at a time, as the table shows, so that a failed run could be
+repeated alone. The hand-off views (``make views``) were not rebuilt for these
+layouts.

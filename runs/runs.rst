@@ -622,5 +622,45 @@ this folder.
      - +12.3 (sign-off record run)
      - \-
      - 0 (sign-off routing check)
-     - 79,422 synthesized, 2,256 spares, 3,745 hold buffers
+     - 79,422 synthesized, 2,256 spares, 3,745 hold buffers from the repair stage
+     - 14,700 cells, 58.3% of free area (57.3% without the fabric)
+   * - ``q2`` release 1.5, ``dpe``
+     - layouts of ``q1``, ``make signoff-run-base SIGNOFF_ARGS=--release`` (``-j 4``), third run (q2a: two faults masked and the record's audit figures; q2b: routing tile ended by the out-of-memory killer)
+     - whole sign-off with the release bars PASS (30 checks, 33 faults caught, record 19 of 19 compared); own checks passed but the clock check (skew 51.8 ps, over 50)
+     - +38.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 97,230 standard cells, 3.1% SLVT
+     - 14,238 cells, 56.5% of free area
+   * - ``q2`` release 1.5, ``dpe-eco``
+     - as the ``q2`` ``dpe`` row, first run
+     - whole sign-off with the release bars PASS (30 checks, frozen 5 of 5, record 19 of 19 compared); own checks passed but the clock check (skew 51.8 ps, over 50)
+     - +25.8 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances changed; 196 pins moved
+     - 14,238 cells, 56.5% of free area
+   * - ``q2`` release 1.5, ``dpe-1100``
+     - as the ``q2`` ``dpe`` row, third run (q2a as ``dpe``; q2b: the record's audit figures recorded after the check had read them)
+     - whole sign-off with the release bars PASS (30 checks, 13 faults caught, record 19 of 19 compared); proof and own checks passed but the clock check (skew 45.9 ps, over 45)
+     - +27.6 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 96,140 standard cells, 9.2% SLVT
+     - 14,109 cells, 56.0% of free area
+   * - ``q2`` release 1.5, ``dpe-1100-spare``
+     - as the ``q2`` ``dpe`` row, first run
+     - whole sign-off with the release bars PASS (30 checks, 13 faults caught, record 19 of 19 compared); proof, fabric report and own checks passed but the clock check (skew 48.9 ps, over 45) and the utilization (58.3%, over 57%)
+     - +33.4 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 79,422 synthesized, 2,256 spares, 9.0% SLVT
      - 14,700 cells, 58.3% of free area (57.3% without the fabric)
