@@ -106,5 +106,5 @@ of q1 beside them.
 Not run in q2: a clean-checkout rebuild of the layouts (q1 built them in this
 checkout, from committed files) and one whole ``make signoff`` command; the runs
 were made one revision at a time, as the table shows, so that a failed run could be
-repeated alone. The hand-off views (``make views``) were not rebuilt for these
-layouts.
+repeated alone. ``make views`` then wrote the hand-off views of the four signed-off
+layouts (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, GDS).
