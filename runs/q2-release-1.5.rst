@@ -1,11 +1,11 @@
 q2: release run of the four revisions, release 1.5
 ==================================================
 
-The layouts of q1 (commit 3cfde66 for the RTL, the flow of 56a4b88; ``make signoff-layouts`` found
-every stage up to date) were signed off with
-the release bars by ``make signoff-run-REVISION SIGNOFF_ARGS=--release``
-(``-j 4``, two at a time), and each revision's proofs and own checks then ran as
-``make signoff-checks-REVISION``. The whole runs of ``dpe`` and ``dpe-1100`` had to
+The layouts of q1 (commit 3cfde66 for the RTL, the flow of 56a4b88; ``make
+signoff-layouts`` found every stage up to date) were signed off with the release
+bars by ``make signoff-run-REVISION SIGNOFF_ARGS=--release`` (``-j 4``, two at a
+time), and each revision's proofs and own checks then ran as ``make
+signoff-checks-REVISION``. The whole runs of ``dpe`` and ``dpe-1100`` had to
 be made three times:
 
 .. list-table::
@@ -25,8 +25,8 @@ be made three times:
      - SIGNOFF FAIL, 29 passed each
      - ``dpe``: routing check ERROR, a tile router of 8.1 GB ended by the
        out-of-memory killer while four audit record runs shared the machine;
-       ``dpe-1100``: record, its audit figures were recorded 10 minutes after the
-       check had read them
+       ``dpe-1100``: record, its audit figures were recorded about 10 minutes after
+       the check had read them
    * - q2
      - ``dpe-eco`` (22:49 to 23:49)
      - SIGNOFF PASS, 30 checks, frozen 5 of 5, record 19 of 19
