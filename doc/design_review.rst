@@ -698,7 +698,7 @@ the same test on 3 of 48 seeds of the simulator.
        full. A pick whose window misses gives up and goes back into the rotation,
        so the freed entry goes to whichever miss reaches cycle 7 first: one queue
        waits through 32 of its own picks and 467 reads of others for its window
-       request. A read that finds the request slot full is lost the same way.
+       request. A read that finds the request slot full loses its turn the same way.
      - Serious
      - Fetch holds a pick that finds no room, with the picks behind it, and
        issues them again in pick order ahead of any new pick.

@@ -445,7 +445,9 @@ Port budgets count from the mean clock arrival at the block's registers, so the
 top balances its launching and capturing registers against that arrival. The
 clock trees' insertion delay and skew on the final layout, from the project's
 clock check of ``dpe`` (latest arrival at every register and macro clock pin,
-functional mode). The grade's figures are in the table of Release 1.4:
+functional mode; at SS the skew is over the check's 50 ps, see Known
+weaknesses). The grade's figures are in the table of
+Release 1.5:
 
 .. list-table::
    :header-rows: 1
@@ -457,34 +459,34 @@ functional mode). The grade's figures are in the table of Release 1.4:
      - Skew (ps)
    * - ``clk``
      - SS
-     - 318.3
-     - 402.7
-     - 36.6
+     - 343.0
+     - 447.5
+     - 51.8
    * - ``clk``
      - TT
-     - 220.5
-     - 283.4
-     - 30.5
+     - 236.0
+     - 310.0
+     - 39.2
    * - ``clk``
      - FF
-     - 164.2
-     - 217.1
-     - 29.5
+     - 175.6
+     - 232.2
+     - 32.0
    * - ``ring_clk``
      - SS
-     - 231.3
-     - 270.7
-     - 9.1
+     - 175.8
+     - 204.7
+     - 4.1
    * - ``ring_clk``
      - TT
-     - 157.0
-     - 189.1
-     - 11.7
+     - 121.8
+     - 144.0
+     - 5.1
    * - ``ring_clk``
      - FF
-     - 116.1
-     - 145.5
-     - 14.5
+     - 91.6
+     - 110.3
+     - 6.0
 
 The ECO keeps the clock tree as it is, and its clock check gave the same figures.
 In ``shift`` both trees are the same, with every clock gate open.
@@ -688,19 +690,20 @@ These are known and open. None of them breaks a check of the sign-off.
   banks) in an otherwise idle engine, and which offset is which walk cycle was
   found by measurement, not from the interface. A fill in the cycle of the clear
   passes with and without the guard, so that case is not shown to have happened.
-* The mended RTL has about 79,500 cells against 75,000 before, and the layouts use
-  56.1% (``dpe``) to 57.9% (``dpe-1100-spare`` with its fabric) of the free area
-  against the 54% that sized the outline, which stays fixed. The spare layout is
-  over the floorplan check's 57% (``signoff/pending``).
-* In ``dpe-1100-spare`` the repair on the routed layout added 1,909 hold buffers
-  to reach about +12 ps of hold at sign-off, since the hold target on the global
-  routes stays at 8 ps.
-* The ``clk`` skew of the grade's layouts is over the grade's own target of 45 ps
-  at SS: 46.3 ps in ``dpe-1100`` and 45.7 ps in ``dpe-1100-spare``, against 30.6
-  and 41.4 ps in release 1.3, with the worst pairs starting at registers of
-  ``u_desc_out``, whose head gate the new placement step moves to the west edge.
-  The spare layout's latest insertion is 453.5 ps against 454 ps. Both stand in
-  ``signoff/pending``; the sign-off's own clock checks (port skew, slews) pass.
+* The RTL has about 79,400 cells against 75,000 in release 1.3, and the layouts
+  use 56.0% (``dpe-1100``) to 58.3% (``dpe-1100-spare`` with its fabric) of the
+  free area against the 54% that sized the outline, which stays fixed. The spare
+  layout is over the floorplan check's 57% (``signoff/pending``).
+* In ``dpe-1100-spare`` the repair on the routed layout added 3,745 hold buffers
+  to reach about +12 ps of hold at sign-off (+12.3 ps), since the hold target on
+  the global routes stays at 8 ps.
+* The ``clk`` skew at SS is over its own target on every layout: 51.8 ps in
+  ``dpe`` and ``dpe-eco`` (target 50 ps), 45.9 ps in ``dpe-1100`` and 48.9 ps in
+  ``dpe-1100-spare`` (target 45 ps). The latest registers sit behind the clock
+  gates of the pick's pending words, whose enables are among the worst setup
+  paths; that the tree builder spent skew on them is likely but not shown. All
+  stand in ``signoff/pending``; the sign-off's own clock checks (port skew, slews)
+  pass.
 * The fabric report and the check that every spare survives the flow find spares
   by their names; only the scan checks work by structure. The number of groups
   that the grid leaves is set by hand for this floorplan, and the spares stage

@@ -13,8 +13,9 @@ engine then stops using the old translation, fetches again what it read through
 it, and answers with an Invalidation Completion.
 
 The block is one flat level (``dpe``) in ASAP7 at 1.0 GHz, with a second speed
-grade at 1.1 GHz (see Release 1.2). It has about 75,000 cells (planned 50,000,
-corrected after the first synthesis, see Sizes) and 15 SRAM macros. It is small
+grade at 1.1 GHz (see Release 1.2). It has about 79,400 cells (planned 50,000,
+corrected after the first synthesis, see Sizes, and grown by the mends of releases
+1.4 and 1.5) and 15 SRAM macros. It is small
 enough to place and time flat, so we do not partition it. What is seen at the ports and registers is given in the interface
 specification. This document explains how the engine produces it.
 
@@ -454,8 +455,8 @@ a burst of error beats the last stop would be written some 50 cycles after its
 beat. While a report waits in staging, fetch therefore commits no read (the pick
 is held as for a full request slot), and a register read waits until every stop
 on its way has been written. Each queue then stops within 8 cycles of its beat, and
-``Q_STATUS`` shows every stop at once. Reports and errored blocks wait through a walk, so the walk finds
-every stop that is not yet written. The walk neither rewinds
+``Q_STATUS`` shows every stop at once. Reports and errored blocks wait through a
+walk, so the walk finds every stop that is not yet written. The walk neither rewinds
 nor wakes a stopped queue, and a block cut short by an error does not count as
 started in step 1. Otherwise the walk could mark the errored block stale, staging
 would free it without stopping the queue, and the rewind would fetch again
