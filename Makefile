@@ -171,13 +171,13 @@ $(STAMP_DIR)/bench.done: $(STAMP_DIR)/bench
 model:
 	bash model/run.sh
 
-# Sign-off of every revision. The four layouts are built first, in one make. The sign-off runs
-# then go two at a time, at SIGNOFF_PARALLEL_THREADS each, with nothing beside them: most of a run
-# is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the machine's
-# 47 GB (run g2), so two fit only at fewer threads, and two at -j 4 reached 44.2 GB where their
-# extractions overlapped (run g3). Each revision's proofs and own checks follow, one revision at a
-# time, so that no two makes read the layouts' stage hashes at once. Every check runs whatever the
-# verdicts, and each run's output goes to its folder's .log (SIGNOFF_ARGS=--record renews
+# Sign-off of every revision. The four layouts and the bench copy are built first, in one make. The
+# sign-off runs then go two at a time, at SIGNOFF_PARALLEL_THREADS each, with nothing beside them:
+# most of a run is its single-threaded timing audit, and one run at -j 7 peaked at 25.7 GB of the
+# machine's 47 GB (run g2), so two fit only at fewer threads, and two at -j 4 reached 44.2 GB where
+# their extractions overlapped (run g3). Each revision's proofs and own checks follow, one revision
+# at a time, so that no two makes read the layouts' stage hashes at once. Every check runs whatever
+# the verdicts, and each run's output goes to its folder's .log (SIGNOFF_ARGS=--record renews
 # runs/signoff.csv).
 SIGNOFF_DIR := build/signoff
 ECO_SIGNOFF_DIR := build/signoff_eco
@@ -200,11 +200,11 @@ signoff_out_eco = $(ECO_SIGNOFF_DIR)
 signoff_out_1100 = $(GRADE_SIGNOFF_DIR)
 signoff_out_1100-spare = $(SPARE_SIGNOFF_DIR)
 
-.PHONY: signoff-layouts $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision) signoff-checks-$(revision))
+.PHONY: signoff-layouts signoff-inputs $(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision) signoff-checks-$(revision))
 
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) signoff-layouts || exit 1; \
+	$(MAKE) signoff-inputs || exit 1; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
 	  SIGNOFF_THREADS=$(SIGNOFF_PARALLEL_THREADS) || status=1; \
 	for revision in $(SIGNOFF_REVISIONS); do \
@@ -215,6 +215,9 @@ signoff:
 	exit $$status
 
 signoff-layouts: final eco final-1100 final-1100-spare
+
+# The bench copy is built here too, since the runs below have no rule behind them
+signoff-inputs: signoff-layouts bench-source
 
 # One sign-off run, with no layout rule behind it, so that runs can go side by side
 SIGNOFF_THREADS ?= $(THREADS)
@@ -250,10 +253,10 @@ signoff-checks-1100-spare:
 	exit $$status
 
 # One revision alone: its layout, its sign-off at THREADS, its proofs and checks
-signoff-base: final
+signoff-base: final bench-source
 	status=0; $(MAKE) signoff-run-base || status=1; $(MAKE) signoff-checks-base || status=1; exit $$status
 
-signoff-eco: final eco
+signoff-eco: final eco bench-source
 	status=0; $(MAKE) signoff-run-eco || status=1; $(MAKE) signoff-checks-eco || status=1; exit $$status
 
 # Surviving mutants of the 1.0 sign-off, compared with the RTL at the ports of the unit around
