@@ -117,7 +117,8 @@ $(STAMP_DIR)/early.done: $(STAMP_DIR)/early
 # The bench is the locked testbench with the bench patches of eco/ applied, in order, to a copy
 # under build/. The design descriptions name the copy's files.
 BENCH_SOURCE = build/bench/src
-BENCH_PATCHES = eco/fix_bench.patch eco/fill_guard_bench.patch eco/mends_bench.patch eco/turns_bench.patch
+BENCH_PATCHES = eco/fix_bench.patch eco/fill_guard_bench.patch eco/mends_bench.patch eco/turns_bench.patch \
+  eco/walk_bench.patch
 BENCH_STAMPS = build/bench/stamps
 $(shell mkdir -p $(BENCH_STAMPS))
 

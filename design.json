@@ -72,7 +72,7 @@
       "+test=rings",
       "+test=neighbours,sweep,pick_share,pick_staging_full,pick_order,pick_table_full,pick_output_full",
       "+test=bunched",
-      "+test=inval,unaffected,unaffected_held,window_kept,walk_fill",
+      "+test=inval,unaffected,unaffected_held,window_kept,walk_fill,walk_upper",
       "+test=invq,window_stale,inval_programming",
       "+test=errors,error_stop,error_gap,error_inval,error_burst,error_program,error_program_entries",
       "+test=backpressure,held_table",

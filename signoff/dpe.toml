@@ -1,6 +1,6 @@
 include = ["signoff/dpe.limits.toml", "signoff/dpe_common.toml", "signoff/dpe_faults.toml",
   "signoff/dpe_fix_faults.toml", "signoff/dpe_metal_faults.toml", "signoff/dpe_mends_faults.toml",
-  "signoff/dpe_turns_faults.toml"]
+  "signoff/dpe_turns_faults.toml", "signoff/dpe_walk_faults.toml"]
 design = "design.json"
 
 [files]
