@@ -39,7 +39,7 @@ final-1100:
 
 # The grade alone: its layout, its sign-off at THREADS, its proof and own checks at the grade's
 # period and targets
-signoff-1100: final-1100
+signoff-1100: final-1100 bench-source
 	status=0; $(MAKE) signoff-run-1100 || status=1; $(MAKE) signoff-checks-1100 || status=1; exit $$status
 
 own-checks-1100:
