@@ -1,5 +1,10 @@
 # Sign-off settings that the base and ECO revisions of dpe share
 
+# Time-outs five times the tool's own. The single-threaded timing audit took 54 minutes on dpe
+# beside a second run, and both grade layouts' audits were cut off at 60 minutes (patience 3)
+# with about three quarters of their endpoint tables written (run u1).
+patience = 5
+
 # SRAM macros, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
