@@ -664,3 +664,43 @@ this folder.
      - 0 (sign-off routing check)
      - 79,422 synthesized, 2,256 spares, 9.0% SLVT
      - 14,700 cells, 58.3% of free area (57.3% without the fabric)
+   * - ``u1`` make signoff, ``dpe``
+     - clean clone of b88a9fe (RTL of release 1.5, bench with ``walk_upper``), ``make signoff SIGNOFF_ARGS=--release``
+     - synthesis to GDS of all four layouts, then whole sign-off with the release bars PASS (30 checks, 34 faults caught, record 19 of 19 compared); own checks passed but the clock check (skew 51.8 ps, over 50)
+     - +38.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 97,230 standard cells, 3.1% SLVT
+     - 14,238 cells, 56.5% of free area
+   * - ``u1`` make signoff, ``dpe-eco``
+     - as the ``u1`` ``dpe`` row
+     - whole sign-off with the release bars PASS (30 checks, frozen 5 of 5, record 19 of 19 compared); own checks passed but the clock check (skew 51.8 ps, over 50), ECO count 0
+     - +25.8 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 0 instances changed; 196 pins moved
+     - 14,238 cells, 56.5% of free area
+   * - ``u1`` make signoff, ``dpe-1100``
+     - as the ``u1`` ``dpe`` row
+     - whole sign-off with the release bars FAIL: timing audit cut off at 60 minutes (clocks, sdc, constrained, exceptions; record 14 of 15 with 4 audit figures not measured), all other checks passed, 14 faults caught; proof and own checks passed but the clock check (skew 45.9 ps, over 45)
+     - +27.6 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - \-
+     - 0 (sign-off routing check)
+     - 96,140 standard cells, 9.2% SLVT
+     - 14,109 cells, 56.0% of free area
+   * - ``u1`` make signoff, ``dpe-1100-spare``
+     - as the ``u1`` ``dpe`` row
+     - no verdict: timing audit cut off at 60 minutes, then the run ended by the out-of-memory killer in its faults check; every other check that ended passed; proof, fabric report and own checks passed but the clock check (skew 48.9 ps, over 45) and the utilization (58.3%, over 57%)
+     - slack check passed (no report)
+     - 0
+     - slack check passed (no report)
+     - \-
+     - 0 (sign-off routing check)
+     - 79,422 synthesized, 2,256 spares
+     - as ``q2``
