@@ -704,3 +704,13 @@ this folder.
      - 0 (sign-off routing check)
      - 79,422 synthesized, 2,256 spares
      - as ``q2``
+   * - ``u1b`` grade sign-offs again
+     - as ``u1``, with the time-outs of 7abb12e (patience 5), ``signoff run --release`` of ``dpe-1100`` and ``dpe-1100-spare`` at ``-j 4`` beside the end of ``u1``
+     - stopped unfinished after 88 minutes, at gate-level simulation and routing, before either timing audit had ended; no verdict (started beside ``u1``, it ran the machine out of memory and the out-of-memory killer ended ``u1``'s spare run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -75,10 +75,10 @@ queue's move and failed the upper one's. The test keeps both moves, and only the
 upper queue's move fails on this fault.
 
 The timing audit is one single-threaded STA run over every endpoint. On ``dpe`` it
-took 54 minutes (15:05 to 15:59) beside the ``dpe-eco`` run. Both grade audits ran
-beside each other's mutant and gate-level simulations and were cut off at the
-command's time-out of 60 minutes (patience 3) with about three quarters of their
-endpoint tables written (5.45 MB of the 7.3 MB that ``dpe`` wrote):
+took 54 minutes (15:05 to 15:59) beside the ``dpe-eco`` run. Each grade audit ran
+beside the other grade revision's run and was cut off at the command's time-out of
+60 minutes (patience 3) with about three quarters of its endpoint table written
+(5.45 MB of the 7.3 MB that ``dpe`` wrote):
 
 .. code-block:: text
 
@@ -118,5 +118,8 @@ bench logs of all four runs.
 The landing checks passed 7 of 7 in 20 min 16 s on a separate clean clone of
 b88a9fe with an empty ``HOME`` (signoff-function 711 s, early sign-off 343 s).
 
-Not run in u1: ``make views`` and the layout pictures, which the run does not
-make.
+After u1, ``make layout-picture``, ``make picture-1100`` and ``make
+picture-1100-spare`` in the same clone redrew ``runs/layout_routed.png``,
+``runs/layout_routed_1100.png`` and ``runs/layout_routed_1100_spare.png``
+byte for byte as committed from q1. Not run: ``make views``, which the run does not
+make, and a whole sign-off of the grade revisions with the new time-outs.

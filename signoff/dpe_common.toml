@@ -1,4 +1,4 @@
-# Sign-off settings that the base and ECO revisions of dpe share
+# Sign-off settings that every revision of dpe shares
 
 # Time-outs five times the tool's own. The single-threaded timing audit took 54 minutes on dpe
 # beside a second run, and both grade layouts' audits were cut off at 60 minutes (patience 3)
